@@ -1,0 +1,380 @@
+sanderling-hfe specification
+============================
+
+sanderling-hfe is the receive front end of a coherent optical modem. It takes the real IF samples of two polarizations from the converter, mixes them to complex baseband with one parallel NCO, decimates by two, removes the image with an adaptive widely linear canceller and hands two complex samples per polarization per cycle to the equalizer. A fourth-power frequency detector and a PI loop filter steer the NCO, so the block tracks IF drift from Doppler and laser wander by itself. Firmware reaches the block over AXI4-Lite to load the NCO tables and to read a raw snapshot of the ADC stream.
+
+The block is one level, ``hfe``, built flat on ASAP7 at 1.0625 GHz (0.941 ns). Ports and registers are specified in the interface document. This document gives the arithmetic, the pipeline, the memories, the clocks and resets, the floorplan and the timing plan.
+
+Units
+-----
+
+Samples move west to east in one pipeline on clk_core. Each polarization has its own mixer, decimator and canceller. The NCO, its tables and the frequency loop are shared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Function
+   * - ADC capture
+     - hfe_adc_fifo
+     - clk_adc, clk_core
+     - 64 input bits registered at the pins, 16-entry elastic FIFO into clk_core
+   * - NCO
+     - hfe_nco
+     - clk_core
+     - 32-bit phase, four lane phases, table banks, quadrant fold
+   * - Mixer (one per polarization)
+     - hfe_mixer
+     - clk_core
+     - four lanes, x cos and -x sin, rounded to 12 bits
+   * - Half-band decimator (one per polarization)
+     - hfe_halfband
+     - clk_core
+     - 23 taps, polyphase, symmetric pre-adders, 4 complex samples in and 2 out per cycle
+   * - Image canceller (one per polarization)
+     - hfe_image_canceller
+     - clk_core
+     - y = x + sum of g_k conj(x[n-k]) over CANCEL_TAPS taps, blind update, 10+10-bit output
+   * - Frequency detector
+     - hfe_freq_detector
+     - clk_core
+     - fourth power, cross product, sum of both polarizations, normalization by averaged power
+   * - Loop filter
+     - hfe_loop_filter
+     - clk_core
+     - PI with shift gains, saturating integrator, 32-bit frequency correction
+   * - Snapshot
+     - hfe_snapshot
+     - clk_core
+     - capture of 1,024 words of 64 ADC bits, readout for firmware
+   * - Host interface
+     - hfe_axi_slave, hfe_regs, hfe_cfg_bridge
+     - clk_cfg, clk_core
+     - AXI4-Lite slave, register file, half-rate transfers into clk_core
+
+The clock multiplexers (hfe_clock_mux), clock gates (hfe_clock_gate), reset synchronizers (hfe_reset_sync), bit synchronizers (hfe_sync) and the two memory types (hfe_table_ram, hfe_snapshot_ram) sit behind wrappers.
+
+The size parameter is CANCEL_TAPS, the number of canceller taps per polarization, from 1 to 3. Throughput does not depend on it.
+
+Arithmetic
+----------
+
+The model in ``model/hfe_model.py`` is the reference for every width, rounding and latency below, and the RTL matches it bit for bit. All values are two's complement. In the formulas, ``>>`` is an arithmetic shift right (rounding toward minus infinity), ``rnd(v, s)`` is ``(v + 2**(s-1)) >> s`` (round half up) and ``satN(v)`` clamps v to the N-bit signed range. Time t counts clk_core cycles, and a value written ``r[t]`` is held by a register during cycle t.
+
+Input words
+~~~~~~~~~~~
+
+The FIFO delivers one 64-bit word ``w[t]`` per cycle with a flag ``v[t]``. The word is zero while ``v`` is low. Bits 31:0 hold polarization X and bits 63:32 polarization Y. Sample k of a polarization (k = 0 first in time) is the signed byte at bits 8k+7:8k of its half, so sample number 4t+k comes from ``w[t]``.
+
+The stream flag ``s[t]`` is high when ``v`` has been high in cycles t-7 to t. It travels with the data through every stage, so that no sample marked valid depends on a missing input. The decimator and canceller histories span at most 7 cycles.
+
+NCO
+~~~
+
+F is the NCO_FREQ register as copied into clk_core, and c is the loop filter's correction. The correction passes one return register, ``cr[t+1] = c[t]``. Then:
+
+- phase accumulator: ``phi[t+1] = phi[t] + 4 F + 4 cr[t]`` (mod 2**32) when ``v[t]`` is high, and 0 otherwise. The add has three inputs and closes in one cycle. Clearing the phase while the FIFO delivers no word makes every valid output a function of the words since the FIFO last started;
+- lane multiples: ``m0 = 0``, ``m1[t+1] = F + cr[t]``, ``m2[t+1] = 2 F + 2 cr[t]``, ``m3[t+1] = 3 F + 3 cr[t]`` (mod 2**32), where 3F comes from a register that follows F;
+- lane phases: ``p_k[t+1] = phi[t] + m_k[t]`` for lanes k = 0 to 3. Bits 29:22 of ``p_k`` address table bank k, and bits 31:30 give the quadrant.
+
+The table bank registers the address at the end of cycle t+1 and presents the word in cycle t+2, and the quadrant is delayed to match. Each word holds cosine (bits 31:16) and sine (bits 15:0) as signed 16-bit values of one point of the first quadrant. Firmware loads entry a with ``round(32767 cos(2 pi a / 1024))`` and ``round(32767 sin(2 pi a / 1024))``. The fold gives the lane's cosine and sine register in cycle t+3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quadrant
+     - cos
+     - sin
+   * - 0
+     - C
+     - S
+   * - 1
+     - -S
+     - C
+   * - 2
+     - -C
+     - -S
+   * - 3
+     - S
+     - -C
+
+Negation is the 16-bit two's complement. When the host takes a lane's port, the word read in that cycle belongs to the host, and the lane's cosine and sine register keeps its previous value for that one cycle.
+
+Mixer
+~~~~~
+
+Each lane multiplies its sample by the lane's cosine and sine. The mixer registers the input word once (``xr[t+1] = w[t]``), forms the products against the cosine and sine registers of the same cycle (``P[t+2] = xr[t+1] cs[t+1]``), and rounds in the next stage:
+
+- ``I = sat12(rnd(x cos, 11))``
+- ``Q = sat12(rnd(-(x sin), 11))``
+
+The mixer depth M, from the cosine and sine register to the mixer output register, is 2 cycles.
+
+Half-band decimator
+~~~~~~~~~~~~~~~~~~~
+
+The input is the complex stream u[n] of 12-bit samples, four per cycle, and the output is ``y[m] = sat12(rnd(sum over i of h[i] u[2m+1-i], 15))`` for i = 0 to 22, separately for I and Q. Output samples 2t and 2t+1 are formed from the mixer outputs up to cycle t. The coefficients are symmetric (``h[i] = h[22-i]``), the even offsets from the centre are zero, and the centre is 16384:
+
+.. list-table::
+   :header-rows: 1
+
+   * - i
+     - 0
+     - 2
+     - 4
+     - 6
+     - 8
+     - 10
+     - 11
+   * - h[i]
+     - -35
+     - 188
+     - -547
+     - 1285
+     - -2936
+     - 10237
+     - 16384
+
+They sum to 32768, so the DC gain is 1. The six outer pairs are pre-added (13 bits) before the coefficient products. The pipeline has four stages: pre-add, products, adder tree, rounding and saturation.
+
+Image canceller
+~~~~~~~~~~~~~~~
+
+Each tap is a complex value g_k with 16-bit parts scaled by 2**-15, taken from the top 16 bits of a 28-bit accumulator G_k (``g_k = G_k >> 12``). For decimated sample y[m]:
+
+- ``a[m] = (y[m] << 15) + sum over k of g_k conj(y[m-k])``, where ``g conj(y)`` has real part ``gr yi + gi yq`` and imaginary part ``gi yi - gr yq``;
+- ``o[m] = sat10(rnd(a[m], 17))`` for the real and imaginary parts.
+
+The pipeline has three stages: products, sum, rounding and saturation. The products of cycle t+1 use the taps held in cycle t. The output register's flag is the input flag, delayed, ANDed with RUN as the register loads.
+
+The taps adapt blind, driving the pseudo-covariance E[o[n] o[n-k]] to zero for lags k = 0 to CANCEL_TAPS-1. A phase bit is cleared while the output flag is low and toggles in every cycle in which it is high. In a cycle t in which the phase bit is high and the output register holds samples o[2t] and o[2t+1]:
+
+- ``e_k = o[2t] o[2t-k]`` (a complex product without conjugate, 21 bits), registered in cycle t+1;
+- ``G_k = sat28(G_k - (e_k >> STEP))`` in cycle t+2, for the real and imaginary parts.
+
+The update happens only when STEP (the CANCEL_STEP register) is not zero and the output flags of cycles t and t-1 are both high. This uses one output sample in four. The update loop is a delayed LMS and does not close in one cycle.
+
+Frequency detector
+~~~~~~~~~~~~~~~~~~
+
+In each cycle the detector takes sample o[2t] of each polarization:
+
+- square: ``q = sat12(rnd(o^2, 7))`` (complex square, ``(a^2 - b^2) + j 2ab``);
+- fourth power: ``z = sat12(rnd(q^2, 8))``;
+- cross product: ``d = Im(z[t] conj(z[t-1])) = zq[t] zi[t-1] - zi[t] zq[t-1]``;
+- sum of both polarizations: ``D = dX + dY``;
+- power: ``pw = |zX|^2 + |zY|^2``.
+
+The raw output D grows with the eighth power of the signal level, so a loop tuned at one level oscillates 1 dB above it. The detector scales D by the inverse of a slowly averaged power, held outside the loop as an exponent and a 3-bit mantissa. The average is ``A = A - (A >> 10) + pw`` (35 bits, unsigned), updated only in cycles whose samples are valid. Its reset value is 2**29, the average at the nominal level. The exponent E is the position of A's leading one, and the mantissa m is the three bits below it. With ``R = [120, 108, 98, 89, 82, 76, 71, 66]`` (about 128 / (1 + (m + 0.5) / 8)):
+
+- product: ``N1 = D R[m]``, with the exponent E registered beside it;
+- shift: ``n = sat24(N1 >> (E - 19))``, a left shift where E is below 19, using the exponent registered with N1.
+
+The power pw is registered in the cross product stage, beside d. A is updated in the sum stage from that pw, and E and m are registers loaded from A in every cycle. The product stage uses the m and E held in the same cycle as the D that it multiplies.
+
+n is then about 2**16 times the sine of the phase change of z between cycles, independent of the signal level. A result is valid only when the samples of the current and the previous cycle are valid. Pipeline: square, fourth power, cross product, sum, product, shift (six cycles).
+
+Loop filter
+~~~~~~~~~~~
+
+With KP and KI from the LOOP_GAIN register, and ``u = n << 16``:
+
+- ``P = (u >> KP)`` when the detector output is valid and the loop is enabled, otherwise 0;
+- ``I = sat32(I + (u >> KI))`` when the detector output is valid and the loop is enabled. With the loop disabled, I is cleared to 0;
+- ``c = sat32(P + I)`` in the next cycle.
+
+Both stages take one cycle, so the loop filter's latency is 2 cycles.
+
+Output
+~~~~~~
+
+The canceller output register drives the baseband port. Its flag is the stream flag ANDed with the RUN bit, and it is bb_valid. A low RUN bit therefore also freezes the canceller taps, the power average and the loop.
+
+Pipeline timing
+~~~~~~~~~~~~~~~
+
+The table gives the cycle in which each register holds the result that starts from FIFO word w[t]. The baseband port therefore shows, in cycle t+10, the two output samples whose newest input word is w[t].
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Cycle
+   * - FIFO output (w, v, s)
+     - t
+   * - mixer input (xr)
+     - t+1
+   * - mixer products (against cs held in t+1)
+     - t+2
+   * - mixer output
+     - t+3
+   * - decimator output
+     - t+7
+   * - canceller output and baseband port
+     - t+10
+   * - detector output n
+     - t+16
+   * - loop filter output c
+     - t+18
+   * - return register cr
+     - t+19
+   * - phase phi and lane multiples
+     - t+20
+   * - lane phases and table addresses
+     - t+21
+   * - table read data
+     - t+22
+   * - cosine and sine registers
+     - t+23
+
+Frequency loop latency
+----------------------
+
+The limit is 22 core cycles from a mixer output register to the cosine and sine register that multiplies a later sample with the corrected phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - Decimator (pre-add, products, adder tree, round)
+     - 4
+   * - Canceller (products, sum, round and saturate)
+     - 3
+   * - Frequency detector (square, square, cross product, sum)
+     - 4
+   * - Detector normalization (product, shift)
+     - 2
+   * - Loop filter (gain and integrate, sum)
+     - 2
+   * - Return register into the NCO
+     - 1
+   * - Accumulator update
+     - 1
+   * - Lane phase and table address register
+     - 1
+   * - Table read
+     - 1
+   * - Quadrant fold into the cosine and sine register
+     - 1
+   * - Total
+     - 20
+
+The two spare cycles are left for timing fixes on the return path. The normalization takes two cycles, one more than first planned, because a 26 by 7 bit product and a shift over 35 positions do not fit in one cycle at the slow corner.
+
+The testbench sees only the ports, so the figure is measured there. With the loop on, a tone at the NCO frequency and a large proportional gain, a phase step at the ADC input shows at bb at cycle t1, and the loop's reaction shows at cycle t2. The figure loop_latency_cycles is ``t2 - t1 - M`` with M = 2, and the model's stage count gives the same 20.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Clock
+     - Use
+   * - 4 table banks, one per lane
+     - fakeram7_256x32
+     - 8.36 x 42.0
+     - clk_core
+     - cosine and sine, read every cycle
+   * - 4 snapshot banks
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - clk_core
+     - 256 words of all 64 ADC bits each, 1,024 in all
+
+Both macros have only a typical Liberty view (0.7 V, 25 C), so the SDC derates them by 10% and every figure that rests on them is an estimate. The kit's simulation models OR each write into the old word and start unknown. Each wrapper's macro therefore has a project model in ``sim/`` with plain writes and otherwise the kit's behaviour, and the bench, gate simulation and sign-off use it.
+
+The table banks are read every cycle. A host write or readback takes one lane's port for one cycle. Firmware loads a table through the indirect registers in the interface document, normally with the datapath stopped.
+
+The snapshot writes the banks in order: word n goes to bank n[9:8] at address n[7:0], so only one bank is enabled at a time. It stores the FIFO's valid output words from the start command until 1,024 are written.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period (ns)
+     - Uncertainty setup / hold (ps)
+     - Relation
+   * - clk_core
+     - 0.941
+     - 30 / 10
+     - reference
+   * - clk_adc
+     - 0.941
+     - 30 / 10
+     - asynchronous to every other clock
+   * - clk_cfg
+     - 1.882
+     - 50 / 10
+     - clk_core divided by 2, rising edges aligned, timed as synchronous
+   * - clk_scan
+     - 10.0
+     - 300 / 10
+     - scan shift only
+
+clk_cfg and clk_core are timed together with no exception. The register file sits on clk_cfg, and hfe_cfg_bridge registers every value that the core uses once in clk_core, next to the register file, so half-rate paths stay few and short.
+
+clk_adc reaches clk_core only through the FIFO. Its Gray pointers pass two-stage synchronizers, and the data words are read only where the synchronized write pointer shows them written. The Gray pointer paths are bounded at 0.3 ns and the data paths at one core period.
+
+FIFO depth and start level
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A pointer takes two to three cycles to cross a synchronizer, one of which may be lost to the unknown clk_adc phase, so the round trip is 4 to 6 words. The read side starts when it sees 6 words. The write pointer it sees is 2 to 3 words old, so 8 to 9 words are held when reading starts. The writer sees a read pointer that is 2 to 3 words old, so it sees at most 12 of 16 entries used, which leaves 4 to 5 entries of margin at any clk_adc phase. Writes are never blocked.
+
+An overflow (a write while the writer sees 16 words) or an underflow (a read while the reader sees none) toggles a flag bit that reaches the register file through a synchronizer and sets a sticky status bit. The FIFO then restarts as after a reset.
+
+Resets
+------
+
+Each domain has its own active-low reset, rst_adc_n, rst_core_n and rst_cfg_n. A reset is asserted asynchronously at the port and synchronized in its domain by two plain flops, so every flop can be a scan flop. The kit's scan flops have no reset pin, so every reset acts on clock edges. Each clock gate opens while its domain's synchronized reset is asserted. A reset must be held for at least 8 cycles of its domain clock. scan_mode holds every internal reset inactive.
+
+A reset of one domain leaves the other domains running:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - rst_adc_n
+     - The FIFO's write side stops and its pointer clears. The read side sees the reset through a synchronizer and restarts the FIFO, so bb_valid falls and no stale word is read. The canceller taps, power average and loop hold their values while the samples are invalid. bb_valid returns once the FIFO has refilled and the pipeline has flushed, about 35 core cycles after the reset ends.
+   * - rst_core_n
+     - The core pipeline, NCO phase, taps, loop integrator, power average, snapshot control and the bridge's core side return to their reset values. The FIFO restarts as after rst_adc_n. The register file keeps its contents, and a host access that needs clk_core logic ends with SLVERR while the core is in reset.
+   * - rst_cfg_n
+     - The register file returns to its reset values, which clears RUN. bb_valid therefore falls, and the canceller taps and loop freeze, until firmware has restored the configuration and set RUN again. The AXI ready outputs are low while clk_cfg logic is in reset.
+
+The FIFO is one reset unit. Its read side owns the restart. It raises a clear request to the write side, which holds its pointer at zero and answers with an acknowledge. The read side clears its own pointer, waits for the acknowledge to rise and fall through its synchronizer, and only then waits for its start level. A write side with a stopped clock never acknowledges, so a paused clk_adc cannot replay old words.
+
+The bridge turns each toggle of a request bit into one clk_core request. While either domain is in reset, it blocks requests and loads its stored copy from the current request bit, so a reset of either side alone creates no false table access.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - scan_mode
+     - scan_en
+     - Clocks
+     - SDC
+   * - func
+     - 0
+     - 0
+     - clk_adc, clk_core, clk_cfg
+     - constraints/func.sdc
+   * - shift
+     - 1
+     - 1
+     - clk_scan on all three trees
+     - constraints/shift.sdc
+
+Each functional clock passes a clock multiplexer that selects clk_scan when scan_mode is 1. Clock gates with their test enable on scan_en sit on the canceller tap update, the loop integrator, the snapshot capture path and the register file. Every flop is swapped to a scan flop after synthesis, and eight chains, balanced within 10%, are stitched by location. A chain that changes clock domain does so through a lockup latch, and no chain ends on a synchronizer's first stage.
