@@ -155,6 +155,11 @@ Registers are 32 bits wide at word addresses. Fields not listed read as 0 and ig
 
 Bits 31:0 of a snapshot word are adc_x_data and bits 63:32 adc_y_data of one clk_adc cycle, as the FIFO delivers them. Words are stored in order of arrival, starting at word 0.
 
+Resets
+------
+
+A reset port is sampled by two plain flops in its own domain, so the logic enters reset two to three cycles of its clock after the port falls and leaves it two to three cycles after the port rises. The AXI ready outputs rise in the cycle in which clk_cfg logic leaves reset. A master that drives AWVALID, WVALID or ARVALID in the first clk_cfg cycle after rst_cfg_n rises has its access accepted when the ready outputs rise, as AXI allows. STATUS.CORE_RESET shows when clk_core logic is in reset as seen from clk_cfg.
+
 Responses
 ---------
 
@@ -165,6 +170,8 @@ Responses
      - Response
    * - any mapped register, normal case
      - OKAY
+   * - a write of 1 to a STATUS fault bit in the cycle in which a new fault of that kind arrives
+     - OKAY, and the bit stays set
    * - an address that no register uses
      - SLVERR, read data 0, no effect
    * - a write to ID, FREQ_CORR, SNAP_DATA_LO or SNAP_DATA_HI
@@ -175,13 +182,15 @@ Responses
      - SLVERR, no effect
    * - SNAP_DATA_LO while a capture runs
      - SLVERR, read data 0, SNAP_ADDR unchanged
+   * - TABLE_DATA, a SNAP_CONTROL write or a SNAP_DATA_LO read that is waiting for the core when clk_core logic enters reset
+     - SLVERR. The access may or may not have taken effect, and TABLE_ADDR and SNAP_ADDR do not change
 
 Ordering
 --------
 
-The slave serves one access at a time, in order of acceptance. AW and W are accepted independently, in either order or together, and the write is performed once both are held. If a read address and a complete write are both waiting in the same cycle, the write is served first. The next AW, W or AR is accepted only after the previous response has been accepted by the master (BVALID with BREADY, or RVALID with RREADY).
+The slave serves one access at a time. AW and W are accepted independently, in either order or together, and the write is performed once both are held. If a read address and a complete write are both waiting in the same cycle, the write is served first. A read is served while a write waits for its other half (an AW without its W, or a W without its AW). The next AW, W or AR is accepted only after the previous response has been accepted by the master (BVALID with BREADY, or RVALID with RREADY).
 
-Reads and writes of one register therefore never overlap: a read that follows a write in acceptance order returns the written value. A read of TABLE_DATA or SNAP_DATA_LO waits for the core and takes more cycles than a read of a plain register.
+Reads and writes of one register therefore never overlap. A read of a plain read-write register that is served after a write to it returns the written value. This does not hold for TABLE_DATA (the address increments), STATUS (its bits clear on a write of 1) or SNAP_CONTROL (a write is a command). A read of TABLE_DATA or SNAP_DATA_LO waits for the core and takes more cycles than a read of a plain register.
 
 Meeting requests
 ----------------
@@ -192,7 +201,7 @@ Meeting requests
    * - Requests that meet
      - Outcome
    * - a table write or readback while the datapath runs
-     - the access takes the lane's table port for one core cycle, and that lane repeats its previous cosine and sine in the cycle whose read belongs to the host. bb output is disturbed for at most 16 cycles after the access; with CANCEL_STEP at 0 and the loop disabled no later sample changes
+     - the access takes the lane's table port for one core cycle, and that lane repeats its previous cosine and sine in the cycle whose read belongs to the host. With CANCEL_STEP at 0 and the loop disabled, only the baseband samples in the window given under Timing of host accesses change. With adaptation or the loop on, the disturbance also reaches the taps or the loop and every later sample can differ
    * - back-to-back table accesses
      - each access is performed exactly once, in order, whatever its distance to the previous one
    * - a snapshot start while a capture runs
@@ -204,10 +213,12 @@ Meeting requests
    * - an access while clk_cfg logic is in reset
      - not accepted: AWREADY, WREADY and ARREADY are low, and BVALID and RVALID are low
    * - an access in the first clk_cfg cycle after rst_cfg_n's reset ends
-     - accepted, and served with the registers at their reset values
+     - accepted as soon as the ready outputs rise (see Resets), and served with the registers at their reset values
    * - an access while clk_core logic is in reset
      - plain registers are served. Accesses that need clk_core logic end with SLVERR as above
    * - an access in the first cycle after rst_core_n's reset ends
      - served normally. A request that the core cannot take yet waits until it can
    * - rst_adc_n while the datapath runs
      - bb_valid falls. The registers, taps and loop keep their values, and no FIFO fault is flagged
+   * - a FIFO restart (a reset of either side, an overflow or an underflow) while a snapshot capture runs
+     - the capture starts again at word 0, so the stored words always come from one unbroken run of the FIFO

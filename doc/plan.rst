@@ -68,15 +68,15 @@ Input words
 
 The FIFO delivers one 64-bit word ``w[t]`` per cycle with a flag ``v[t]``. The word is zero while ``v`` is low. Bits 31:0 hold polarization X and bits 63:32 polarization Y. Sample k of a polarization (k = 0 first in time) is the signed byte at bits 8k+7:8k of its half, so sample number 4t+k comes from ``w[t]``.
 
-The stream flag ``s[t]`` is high when ``v`` has been high in cycles t-7 to t. It travels with the data through every stage, so that no sample marked valid depends on a missing input. The decimator and canceller histories span at most 7 cycles.
+The stream flag ``s[t]`` is high when ``v`` has been high in cycles t-9 to t. It travels with the data through every stage, so that no sample marked valid depends on a missing input. The decimator and canceller histories span at most 7 cycles, and the NCO phase reaches its regular step two words after the FIFO starts, which is why the flag waits for ten words.
 
 NCO
 ~~~
 
-F is the NCO_FREQ register as copied into clk_core, and c is the loop filter's correction. The correction passes one return register, ``cr[t+1] = c[t]``. Then:
+F is the NCO_FREQ register as copied into clk_core, and c is the loop filter's output register. Then:
 
-- phase accumulator: ``phi[t+1] = phi[t] + 4 F + 4 cr[t]`` (mod 2**32) when ``v[t]`` is high, and 0 otherwise. The add has three inputs and closes in one cycle. Clearing the phase while the FIFO delivers no word makes every valid output a function of the words since the FIFO last started;
-- lane multiples: ``m0 = 0``, ``m1[t+1] = F + cr[t]``, ``m2[t+1] = 2 F + 2 cr[t]``, ``m3[t+1] = 3 F + 3 cr[t]`` (mod 2**32), where 3F comes from a register that follows F;
+- phase accumulator: ``phi[t+1] = phi[t] + 4 F + 4 c[t]`` (mod 2**32) when ``v[t]`` is high, and 0 otherwise. The add has three inputs and closes in one cycle. Clearing the phase while the FIFO delivers no word makes every valid output a function of the words since the FIFO last started;
+- lane multiples: ``m0 = 0``, ``m1[t+1] = F + c[t]``, ``m2[t+1] = 2 F + 2 c[t]``, ``m3[t+1] = 3 F + 3 c[t]`` (mod 2**32), where 3F comes from a register that follows F;
 - lane phases: ``p_k[t+1] = phi[t] + m_k[t]`` for lanes k = 0 to 3. Bits 29:22 of ``p_k`` address table bank k, and bits 31:30 give the quadrant.
 
 The table bank registers the address at the end of cycle t+1 and presents the word in cycle t+2, and the quadrant is delayed to match. Each word holds cosine (bits 31:16) and sine (bits 15:0) as signed 16-bit values of one point of the first quadrant. Firmware loads entry a with ``round(32767 cos(2 pi a / 1024))`` and ``round(32767 sin(2 pi a / 1024))``. The fold gives the lane's cosine and sine register in cycle t+3:
@@ -99,6 +99,8 @@ The table bank registers the address at the end of cycle t+1 and presents the wo
    * - 3
      - S
      - -C
+
+The lane multiples use the correction one cycle older than the accumulator does. A change D of the correction therefore adds 3D to the phase step between the last lane of one cycle and the first lane of the next, once. This acts as a small extra proportional kick and is accepted, because feeding the accumulator from the lane multiple would add a cycle to the loop. For the same reason the 3F register follows a new NCO_FREQ one cycle late, so firmware changes NCO_FREQ while RUN is 0.
 
 Negation is the 16-bit two's complement. When the host takes a lane's port, the word read in that cycle belongs to the host, and the lane's cosine and sine register keeps its previous value for that one cycle.
 
@@ -152,7 +154,8 @@ The pipeline has three stages: products, sum, rounding and saturation. The produ
 The taps adapt blind, driving the pseudo-covariance E[o[n] o[n-k]] to zero for lags k = 0 to CANCEL_TAPS-1. A phase bit is cleared while the output flag is low and toggles in every cycle in which it is high. In a cycle t in which the phase bit is high and the output register holds samples o[2t] and o[2t+1]:
 
 - ``e_k = o[2t] o[2t-k]`` (a complex product without conjugate, 21 bits), registered in cycle t+1;
-- ``G_k = sat28(G_k - (e_k >> STEP))`` in cycle t+2, for the real and imaginary parts.
+- ``e_k >> STEP``, registered in cycle t+2 with the STEP held in cycle t+1;
+- ``G_k = sat28(G_k - (e_k >> STEP))``, held from cycle t+3, for the real and imaginary parts.
 
 The update happens only when STEP (the CANCEL_STEP register) is not zero and the output flags of cycles t and t-1 are both high. This uses one output sample in four. The update loop is a delayed LMS and does not close in one cycle.
 
@@ -169,12 +172,12 @@ In each cycle the detector takes sample o[2t] of each polarization:
 
 The raw output D grows with the eighth power of the signal level, so a loop tuned at one level oscillates 1 dB above it. The detector scales D by the inverse of a slowly averaged power, held outside the loop as an exponent and a 3-bit mantissa. The average is ``A = A - (A >> 10) + pw`` (35 bits, unsigned), updated only in cycles whose samples are valid. Its reset value is 2**29, the average at the nominal level. The exponent E is the position of A's leading one, and the mantissa m is the three bits below it. With ``R = [120, 108, 98, 89, 82, 76, 71, 66]`` (about 128 / (1 + (m + 0.5) / 8)):
 
-- product: ``N1 = D R[m]``, with the exponent E registered beside it;
+- product: ``N1 = D R[m]``, with the exponent E registered beside it. The RTL may hold N1 as two partial products whose sum is N1;
 - shift: ``n = sat24(N1 >> (E - 19))``, a left shift where E is below 19, using the exponent registered with N1.
 
-The power pw is registered in the cross product stage, beside d. A is updated in the sum stage from that pw, and E and m are registers loaded from A in every cycle. The product stage uses the m and E held in the same cycle as the D that it multiplies.
+Each multiplication has a stage of its own, and the rounding follows in the next stage. With the sample o held in cycle t, the registers hold: the exact squares in t+1, q in t+2, the exact fourth powers in t+3, z in t+4, the exact cross products and the squares of z in t+5, D and pw in t+6, N1 and E in t+7, and n in t+8. A is updated from the pw held in t+6, so it holds the new value in t+7. E and m are registers loaded from A in every cycle, and the product stage uses the m and E held in the same cycle as the D that it multiplies.
 
-n is then about 2**16 times the sine of the phase change of z between cycles, independent of the signal level. A result is valid only when the samples of the current and the previous cycle are valid. Pipeline: square, fourth power, cross product, sum, product, shift (six cycles).
+n is then about 2**16 times the sine of the phase change of z between cycles, independent of the signal level. A result is valid only when the samples of the current and the previous cycle are valid. The detector's latency is eight cycles.
 
 Loop filter
 ~~~~~~~~~~~
@@ -215,19 +218,17 @@ The table gives the cycle in which each register holds the result that starts fr
    * - canceller output and baseband port
      - t+10
    * - detector output n
-     - t+16
-   * - loop filter output c
      - t+18
-   * - return register cr
-     - t+19
-   * - phase phi and lane multiples
+   * - loop filter output c
      - t+20
-   * - lane phases and table addresses
+   * - phase phi and lane multiples
      - t+21
-   * - table read data
+   * - lane phases and table addresses
      - t+22
-   * - cosine and sine registers
+   * - table read data
      - t+23
+   * - cosine and sine registers
+     - t+24
 
 Frequency loop latency
 ----------------------
@@ -243,14 +244,12 @@ The limit is 22 core cycles from a mixer output register to the cosine and sine 
      - 4
    * - Canceller (products, sum, round and saturate)
      - 3
-   * - Frequency detector (square, square, cross product, sum)
-     - 4
+   * - Frequency detector (square products, square rounding, fourth-power products, fourth-power rounding, cross products, sum)
+     - 6
    * - Detector normalization (product, shift)
      - 2
    * - Loop filter (gain and integrate, sum)
      - 2
-   * - Return register into the NCO
-     - 1
    * - Accumulator update
      - 1
    * - Lane phase and table address register
@@ -260,11 +259,11 @@ The limit is 22 core cycles from a mixer output register to the cosine and sine 
    * - Quadrant fold into the cosine and sine register
      - 1
    * - Total
-     - 20
+     - 21
 
-The two spare cycles are left for timing fixes on the return path. The normalization takes two cycles, one more than first planned, because a 26 by 7 bit product and a shift over 35 positions do not fit in one cycle at the slow corner.
+The first synthesis missed setup by up to 282 ps in the detector, whose square, fourth-power and cross-product stages each held a multiplication, an addition and a rounding. Each multiplication now has a stage of its own, which costs two cycles, and the return register planned between the loop filter and the NCO was dropped, because the loop filter's output register reaches the accumulator with time to spare. One cycle is left for timing fixes on the return path. The normalization takes two cycles, one more than first planned, because a 25 by 7 bit product and a shift over 35 positions do not fit in one cycle at the slow corner.
 
-The testbench sees only the ports, so the figure is measured there. With the loop on, a tone at the NCO frequency and a large proportional gain, a phase step at the ADC input shows at bb at cycle t1, and the loop's reaction shows at cycle t2. The figure loop_latency_cycles is ``t2 - t1 - M`` with M = 2, and the model's stage count gives the same 20.
+The testbench sees only the ports, so the figure is measured there. With the loop on, a tone at the NCO frequency and a large proportional gain, a phase step at the ADC input shows at bb at cycle t1, and the loop's reaction shows at cycle t2. The figure loop_latency_cycles is ``t2 - t1 - M`` with M = 2, and the model's stage count gives the same 21.
 
 Memories
 --------
@@ -330,6 +329,8 @@ FIFO depth and start level
 
 A pointer takes two to three cycles to cross a synchronizer, one of which may be lost to the unknown clk_adc phase, so the round trip is 4 to 6 words. The read side starts when it sees 6 words. The write pointer it sees is 2 to 3 words old, so 8 to 9 words are held when reading starts. The writer sees a read pointer that is 2 to 3 words old, so it sees at most 12 of 16 entries used, which leaves 4 to 5 entries of margin at any clk_adc phase. Writes are never blocked.
 
+Two orderings keep a restart from showing a false fill level. The write side raises its restart level one clk_adc cycle before its pointer clears, and the read side raises its clear request one clk_core cycle before its own pointer clears. The restart, clear request and acknowledge levels are bounded at 0.3 ns like the Gray pointers, so the level is never seen after the pointer jump.
+
 An overflow (a write while the writer sees 16 words) or an underflow (a read while the reader sees none) toggles a flag bit that reaches the register file through a synchronizer and sets a sticky status bit. The FIFO then restarts as after a reset.
 
 Resets
@@ -345,11 +346,11 @@ A reset of one domain leaves the other domains running:
    * - Reset
      - Effect
    * - rst_adc_n
-     - The FIFO's write side stops and its pointer clears. The read side sees the reset through a synchronizer and restarts the FIFO, so bb_valid falls and no stale word is read. The canceller taps, power average and loop hold their values while the samples are invalid. bb_valid returns once the FIFO has refilled and the pipeline has flushed, about 35 core cycles after the reset ends.
+     - The FIFO's write side stops and its pointer clears. The read side sees the reset through a synchronizer and restarts the FIFO, so bb_valid falls and no stale word is read. The canceller taps, power average and loop hold their values while the samples are invalid. bb_valid returns once the FIFO has refilled and the pipeline has flushed, about 40 core cycles after the reset ends.
    * - rst_core_n
      - The core pipeline, NCO phase, taps, loop integrator, power average, snapshot control and the bridge's core side return to their reset values. The FIFO restarts as after rst_adc_n. The register file keeps its contents, and a host access that needs clk_core logic ends with SLVERR while the core is in reset.
    * - rst_cfg_n
-     - The register file returns to its reset values, which clears RUN. bb_valid therefore falls, and the canceller taps and loop freeze, until firmware has restored the configuration and set RUN again. The AXI ready outputs are low while clk_cfg logic is in reset.
+     - The register file returns to its reset values. RUN falls, so bb_valid falls and the canceller taps freeze. LOOP_ENABLE falls, so the loop integrator and the correction clear, and NCO_FREQ returns to 0. The block stays in this state until firmware has restored the configuration and set RUN again. The AXI ready outputs are low while clk_cfg logic is in reset.
 
 The FIFO is one reset unit. Its read side owns the restart. It raises a clear request to the write side, which holds its pointer at zero and answers with an acknowledge. The read side clears its own pointer, waits for the acknowledge to rise and fall through its synchronizer, and only then waits for its start level. A write side with a stopped clock never acknowledges, so a paused clk_adc cannot replay old words.
 

@@ -1,7 +1,7 @@
 // sanderling-hfe receive front end
 
 module hfe #(
-  parameter int CANCEL_TAPS = 2
+  parameter int CANCEL_TAPS = 1
 ) (
   // clocks and resets
   input  logic        clk_adc,
@@ -397,7 +397,6 @@ module hfe #(
   logic        y_dec_valid;
   logic [19:0] y_out_i;
   logic [19:0] y_out_q;
-  logic        y_out_valid;
 
   hfe_mixer u_mixer_y (
     .clk       (core_clock),
@@ -435,7 +434,7 @@ module hfe #(
     .in_valid   (y_dec_valid),
     .out_i      (y_out_i),
     .out_q      (y_out_q),
-    .out_valid  (y_out_valid)
+    .out_valid  ()
   );
 
   // frequency loop

@@ -1,6 +1,9 @@
 include = "signoff/hfe.limits.toml"
 design = "design.json"
 
+# clk_cfg is clk_core divided by 2 outside the block, with rising edges aligned
+related_clocks = [["clk_core", "clk_cfg"]]
+
 [files]
 synth = "build/flow/results/asap7/hfe/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/hfe/base/6_final.odb"
@@ -28,3 +31,65 @@ sdc = ["constraints/shift.sdc"]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
+
+# scan ports in functional operation, where the tester holds them quiet
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+# AXI responses
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY or SLVERR, so bit 0 of each response is always 0"
+
+# scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a chain that changes clock domain passes a lockup latch, clocked by the domain it leaves"
+
+# ADC FIFO pointers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_adc_fifo.write_gray", "u_adc_fifo.read_gray"]
+reason = "Gray pointers of the ADC FIFO, one bit changes per word, into two-stage synchronizers"
+
+# ADC FIFO restart
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_adc_fifo.clear_request", "u_adc_fifo.clear_ack"]
+reason = "clear request and acknowledge of the FIFO restart, levels held until answered"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_adc_fifo.restart_needed"]
+reason = "restart level of the write side, set by the clk_adc reset or an overflow and held until the clear request arrives"
+
+# FIFO overflow flag
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_adc_fifo.overflow_toggle"]
+reason = "overflow toggle into the register file's synchronizer on clk_cfg"
+
+# ADC FIFO words
+[[crossing]]
+scheme = "qualified"
+from = ["u_adc_fifo.storage"]
+reason = "FIFO words, read only where the synchronized write pointer shows them written"
+
+# reset ports
+[[crossing]]
+scheme = "reset"
+from = ["rst_adc_n", "rst_core_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "asynchronous reset ports, each into a two-flop synchronizer in its own domain"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after synthesis and the chains are stitched after placement"
