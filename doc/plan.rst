@@ -200,6 +200,8 @@ Pipeline timing
 
 The table gives the cycle in which each register holds the result that starts from FIFO word w[t]. The baseband port therefore shows, in cycle t+10, the two output samples whose newest input word is w[t].
 
+A register that holds a sum of products (the canceller products and e_k, the detector squares, fourth powers, cross products and squares of z) can keep it in carry-save form, as a sum word and a carry word whose sum is the value. The stage that reads it completes the addition, so no carry chain follows a product tree in the same cycle.
+
 .. list-table::
    :header-rows: 1
 
@@ -379,3 +381,24 @@ Modes
      - constraints/shift.sdc
 
 Each functional clock passes a clock multiplexer that selects clk_scan when scan_mode is 1. Clock gates with their test enable on scan_en sit on the canceller tap update, the loop integrator, the snapshot capture path and the register file. Every flop is swapped to a scan flop after synthesis, and eight chains, balanced within 10%, are stitched by location. A chain that changes clock domain does so through a lockup latch, and no chain ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.6:1 with its long side east-west, sized for 52% starting utilization of the standard cells (counted with their scan flops) and the eight macros. Samples enter at the ADC pins on the west edge and leave at the baseband pins on the east edge. The host and scan pins are on the north edge, and the clocks and resets at the middle of the south edge. The snapshot banks stand in pairs in the two west corners and the table banks in two mirrored pairs in the middle band, each pair facing a shared channel of at least 15 um. Polarization X runs along the north half and Y along the south half. The floorplan chapter gives the figures, the macro origins, the M7 reservation bands and the power grid.
+
+The outline is derived from the first synthesis and is fixed at RTL freeze. Until then it follows the synthesized cell area.
+
+Timing plan
+-----------
+
+Every register that meets a port sits next to its pins. The ADC capture registers are fed straight from the west pins and the canceller output registers drive the east pins, so the 425 ps output budget leaves 516 ps for the clock insertion, the clock-to-output delay and the wire. The ADC window opens 60 ps after the clk_adc pin, so every ADC input path must be longer than the clk_adc insertion at the fast corner minus 50 ps. That hold delay is expected on all 64 inputs and is the first user of the hold-buffer budget.
+
+Clock trees target 40 ps of skew among registers and 300 ps of insertion in each domain, against limits of 80 ps and 350 ps. The SRAM clock pins hang on the register tree, 0 to 30 ps early, so that the domain stays within 70 ps. The clk_cfg tree is balanced to the clk_core tree within 30 ps, because about 150 half-rate bits cross between them without an exception and any difference between the trees becomes hold padding at the fast corner. Hold buffers must stay under 8% of the standard-cell area. The expected users are the ADC inputs, the 464 SRAM inputs (50 ps of hold each), the AXI inputs and the shift paths at the fast corner.
+
+The constraints chapter gives the SDC of both modes, the port budgets and every exception with its reason.
+
+Supported input level
+---------------------
+
+The nominal input is a QPSK signal whose canceller output has an amplitude of about 200 LSB. The normalization holds the loop gain within 15% from -6 dB to +3 dB around it, and the model shows lock over that range and with all power in one polarization. Below about 20 LSB of ADC amplitude the fourth power rounds to zero and the detector gives no output.

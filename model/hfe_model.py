@@ -20,6 +20,10 @@ A_RESET = 1 << 29
 # invalid cycles ahead of a stream, as while the FIFO fills after a reset
 LEAD_IN = 24
 
+# words that the stream flag waits for, and cycles from a FIFO word to the port
+STREAM_FILL = 10
+PORT_DELAY = 10
+
 # register addresses of the interface
 ADDR_ID = 0x000
 ADDR_CONTROL = 0x004
@@ -178,7 +182,6 @@ class HfeModel:
         self.valid_run = 0
 
         # NCO
-        self.cr = 0
         self.phi = 0
         self.m_k = [0, 0, 0, 0]
         self.p_k = [0, 0, 0, 0]
@@ -209,16 +212,24 @@ class HfeModel:
         self.phase_bit = False
         self.e_k = None
         self.update = False
+        self.e_step = None
+        self.step_update = False
 
         # frequency detector
+        self.square = ((0, 0), (0, 0))
+        self.square_flag = False
         self.q = ((0, 0), (0, 0))
         self.q_flag = False
+        self.fourth = ((0, 0), (0, 0))
+        self.fourth_flag = False
         self.z = ((0, 0), (0, 0))
         self.z_flag = False
         self.previous_z = ((0, 0), (0, 0))
         self.previous_z_flag = False
-        self.d = (0, 0)
-        self.d_flag = False
+        self.cross = ((0, 0), (0, 0))
+        self.cross_flag = False
+        self.z_squares = ((0, 0), (0, 0))
+        self.z_squares_flag = False
         self.pw = 0
         self.pw_flag = False
         self.D = 0
@@ -251,17 +262,16 @@ class HfeModel:
         if not valid:
             word = 0
         self.valid_run = self.valid_run + 1 if valid else 0
-        s = self.valid_run >= 10
+        s = self.valid_run >= STREAM_FILL
         held = self.outputs()
 
-        # NCO return register, accumulator and lane multiples
-        cr = self.cr
-        next_cr = self.c
+        # NCO accumulator and lane multiples
+        c = self.c
         if valid:
-            next_phi = (self.phi + 4 * F + 4 * cr) & MASK32
+            next_phi = (self.phi + 4 * F + 4 * c) & MASK32
         else:
             next_phi = 0
-        next_m_k = [0, (F + cr) & MASK32, (2 * F + 2 * cr) & MASK32, (3 * F + 3 * cr) & MASK32]
+        next_m_k = [0, (F + c) & MASK32, (2 * F + 2 * c) & MASK32, (3 * F + 3 * c) & MASK32]
         next_p_k = [(self.phi + self.m_k[k]) & MASK32 for k in range(4)]
 
         # table read and quadrant fold
@@ -330,29 +340,42 @@ class HfeModel:
                     c_, d_ = lags[k]
                     products.append((a * c_ - b * d_, a * d_ + b * c_))
                 next_e_k.append(products)
+        next_step_update = self.update
+        next_e_step = None
         if self.update:
+            next_e_step = [[(e_r >> config.step, e_i >> config.step) for e_r, e_i in products]
+                           for products in self.e_k]
+        if self.step_update:
             for pol in range(2):
                 for k in range(config.cancel_taps):
-                    e_r, e_i = self.e_k[pol][k]
+                    s_r, s_i = self.e_step[pol][k]
                     G = self.G_k[pol][k]
-                    G[0] = sat(G[0] - (e_r >> config.step), 28)
-                    G[1] = sat(G[1] - (e_i >> config.step), 28)
+                    G[0] = sat(G[0] - s_r, 28)
+                    G[1] = sat(G[1] - s_i, 28)
 
-        # detector squares and cross product
-        next_q = (square12(self.o[0][0], 7), square12(self.o[1][0], 7))
-        next_q_flag = o_flag
-        next_z = (square12(self.q[0], 8), square12(self.q[1], 8))
-        next_z_flag = self.q_flag
+        # detector squares, each product registered before its rounding
+        next_square = tuple((a * a - b * b, 2 * a * b) for a, b in (self.o[0][0], self.o[1][0]))
+        next_square_flag = o_flag
+        next_q = tuple((sat(rnd(re, 7), 12), sat(rnd(im, 7), 12)) for re, im in self.square)
+        next_q_flag = self.square_flag
+        next_fourth = tuple((a * a - b * b, 2 * a * b) for a, b in self.q)
+        next_fourth_flag = self.q_flag
+        next_z = tuple((sat(rnd(re, 8), 12), sat(rnd(im, 8), 12)) for re, im in self.fourth)
+        next_z_flag = self.fourth_flag
+
+        # detector cross products and squares of z
         z = self.z
         zp = self.previous_z
-        next_d = tuple(z[pol][1] * zp[pol][0] - z[pol][0] * zp[pol][1] for pol in range(2))
-        next_d_flag = self.z_flag and self.previous_z_flag
-        next_pw = sum(z[pol][0] * z[pol][0] + z[pol][1] * z[pol][1] for pol in range(2))
-        next_pw_flag = self.z_flag
+        next_cross = tuple((z[pol][1] * zp[pol][0], z[pol][0] * zp[pol][1]) for pol in range(2))
+        next_cross_flag = self.z_flag and self.previous_z_flag
+        next_z_squares = tuple((z[pol][0] * z[pol][0], z[pol][1] * z[pol][1]) for pol in range(2))
+        next_z_squares_flag = self.z_flag
 
-        # detector sum and power average
-        next_D = self.d[0] + self.d[1]
-        next_D_flag = self.d_flag
+        # detector sum, power and power average
+        next_D = sum(new - old for new, old in self.cross)
+        next_D_flag = self.cross_flag
+        next_pw = sum(sum(squares) for squares in self.z_squares)
+        next_pw_flag = self.z_squares_flag
         if self.pw_flag:
             next_A = self.A - (self.A >> 10) + self.pw
         else:
@@ -384,7 +407,6 @@ class HfeModel:
         next_c = sat(self.P + self.I, 32)
 
         # registers load
-        self.cr = next_cr
         self.phi = next_phi
         self.m_k = next_m_k
         self.p_k = next_p_k
@@ -407,14 +429,22 @@ class HfeModel:
         self.phase_bit = next_phase_bit
         self.update = next_update
         self.e_k = next_e_k
+        self.step_update = next_step_update
+        self.e_step = next_e_step
         self.previous_z = self.z
         self.previous_z_flag = self.z_flag
+        self.square = next_square
+        self.square_flag = next_square_flag
         self.q = next_q
         self.q_flag = next_q_flag
+        self.fourth = next_fourth
+        self.fourth_flag = next_fourth_flag
         self.z = next_z
         self.z_flag = next_z_flag
-        self.d = next_d
-        self.d_flag = next_d_flag
+        self.cross = next_cross
+        self.cross_flag = next_cross_flag
+        self.z_squares = next_z_squares
+        self.z_squares_flag = next_z_squares_flag
         self.pw = next_pw
         self.pw_flag = next_pw_flag
         self.D = next_D
@@ -518,7 +548,7 @@ def selftest():
     state.z_flag = True
     state.previous_z_flag = True
     state.clock(0, False)
-    check("cross product d", state.d, (10000, 0))
+    check("cross product d", tuple(new - old for new, old in state.cross), (10000, 0))
     state = HfeModel(Config(loop_enable=True, kp=4, ki=8))
     state.n = 100
     state.n_flag = True
@@ -536,7 +566,7 @@ def selftest():
     check("port value of word 30", unpack_bb(int(trace["bb_x"][40])), [(0, 1), (0, -3)])
 
     # loop latency at the ports
-    check("port loop latency", port_loop_latency(), 20)
+    check("port loop latency", port_loop_latency(), 21)
 
     if failures:
         print(f"selftest FAILED: {len(failures)} checks")

@@ -17,17 +17,8 @@ module hfe_nco (
   output logic [63:0] lane_sin
 );
 
-  // register the correction and 3F
-  logic [31:0] corr;
+  // register 3F
   logic [31:0] freq_triple;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      corr <= '0;
-    end else begin
-      corr <= freq_corr;
-    end
-  end
 
   always_ff @(posedge clk) begin
     freq_triple <= nco_freq + (nco_freq << 1);
@@ -40,16 +31,12 @@ module hfe_nco (
     if (reset || !word_valid) begin
       phase <= '0;
     end else begin
-      phase <= phase + (nco_freq << 2) + (corr << 2);
+      phase <= phase + (nco_freq << 2) + (freq_corr << 2);
     end
   end
 
   // form the lane multiples
-  logic [31:0] step;
-  logic [31:0] multiple [4];
-
-  assign step = nco_freq + corr;
-  assign multiple[0] = '0;
+  logic [31:0] multiple [1:3];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -57,9 +44,9 @@ module hfe_nco (
       multiple[2] <= '0;
       multiple[3] <= '0;
     end else begin
-      multiple[1] <= step;
-      multiple[2] <= step << 1;
-      multiple[3] <= freq_triple + corr + (corr << 1);
+      multiple[1] <= nco_freq + freq_corr;
+      multiple[2] <= (nco_freq << 1) + (freq_corr << 1);
+      multiple[3] <= freq_triple + freq_corr + (freq_corr << 1);
     end
   end
 
@@ -116,9 +103,13 @@ module hfe_nco (
   logic [1:0]  lane_quadrant [4];
   logic [1:0]  read_quadrant [4];
 
-  for (genvar k = 0; k < 4; k++) begin : g_lane_phase
-    assign lane_sum[k] = phase + multiple[k];
+  assign lane_sum[0] = phase;
 
+  for (genvar k = 1; k < 4; k++) begin : g_lane_sum
+    assign lane_sum[k] = phase + multiple[k];
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_lane_phase
     always_ff @(posedge clk) begin
       lane_quadrant[k] <= lane_sum[k][31:30];
       read_quadrant[k] <= lane_quadrant[k];
