@@ -1,0 +1,171 @@
+# sanderling-hfe implementation flow
+
+ifeq ($(strip $(FLOW_HOME)),)
+$(error FLOW_HOME must point to the flow directory of OpenROAD-flow-scripts)
+endif
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+FLOW_ROOT     := $(CURDIR)
+DESIGN_CONFIG := $(FLOW_ROOT)/flow/config.mk
+WORK_HOME     := $(FLOW_ROOT)/build/flow
+
+# Size parameter override, built in a variant of its own
+CANCEL_TAPS ?=
+ifeq ($(strip $(CANCEL_TAPS)),)
+FLOW_VARIANT ?= base
+else
+FLOW_VARIANT ?= taps$(CANCEL_TAPS)
+endif
+
+# A fixed thread count keeps the placer and the resizer repeatable
+NUM_CORES := 8
+
+# The platform sets DONT_USE_CELLS with '=', so only the command line can extend it.
+# DFFHQx4 is added because it has no scan twin.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_ROOT) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(DESIGN_CONFIG) \
+	WORK_HOME=$(WORK_HOME) \
+	FLOW_VARIANT=$(FLOW_VARIANT) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	$(if $(strip $(CANCEL_TAPS)),CANCEL_TAPS=$(CANCEL_TAPS))
+
+RESULTS_DIR := $(WORK_HOME)/results/asap7/hfe/$(FLOW_VARIANT)
+STAMPS      := $(WORK_HOME)/stamps/$(FLOW_VARIANT)
+
+# Stage inputs
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+YOSYS_INPUTS        := flow/synth.tcl $(RTL_FILES)
+SYNTH_INPUTS        := constraints/func.sdc flow/scan_swap.tcl
+FLOORPLAN_INPUTS    := flow/floorplan.py flow/macro_place.tcl flow/io_pins.tcl flow/m7_bands.tcl flow/pdn.tcl
+GLOBAL_PLACE_INPUTS := flow/scan_stitch.tcl
+PLACE_INPUTS        :=
+CTS_INPUTS          := flow/post_cts.tcl
+ROUTE_INPUTS        :=
+FINAL_INPUTS        :=
+
+# Stage stamps are named by a hash of the input contents and the previous stage's hash,
+# because file dates change every time the checkout is laid out again. Each stage hashes
+# its own section of the configuration, so that a placement setting does not redo synthesis,
+# and Yosys sees only the clock periods of the constraints.
+comment_sign := \#
+section      = awk '$$0 == "$(comment_sign) $(2)" { exit } $$0 == "$(comment_sign) $(1)" { keep = 1 } keep' flow/config.mk
+stage_hash   = $(shell { echo '$(1)'; $(2); sha1sum /dev/null $(3) 2>&1; } | sha1sum | cut -c1-16)
+
+YOSYS_HASH        := $(call stage_hash,$(FLOW_VARIANT) $(CANCEL_TAPS) $(NUM_CORES) $(DONT_USE_CELLS),\
+	$(call section,hfe flow configuration,Floorplan); grep -h -- -period constraints/func.sdc,$(YOSYS_INPUTS))
+SYNTH_HASH        := $(call stage_hash,$(YOSYS_HASH),true,$(SYNTH_INPUTS))
+FLOORPLAN_HASH    := $(call stage_hash,$(SYNTH_HASH),$(call section,Floorplan,Placement),$(FLOORPLAN_INPUTS))
+GLOBAL_PLACE_HASH := $(call stage_hash,$(FLOORPLAN_HASH),$(call section,Placement,Clock tree),$(GLOBAL_PLACE_INPUTS))
+PLACE_HASH        := $(call stage_hash,$(GLOBAL_PLACE_HASH),true,$(PLACE_INPUTS))
+CTS_HASH          := $(call stage_hash,$(PLACE_HASH),$(call section,Clock tree,),$(CTS_INPUTS))
+ROUTE_HASH        := $(call stage_hash,$(CTS_HASH),true,$(ROUTE_INPUTS))
+FINAL_HASH        := $(call stage_hash,$(ROUTE_HASH),true,$(FINAL_INPUTS))
+
+check_inputs = missing="$(filter-out $(wildcard $(1)),$(1))"; \
+	if [ -n "$$missing" ]; then echo "Missing flow inputs: $$missing"; exit 1; fi
+forget = rm -f $(foreach stage,$(1),$(STAMPS)/$(stage)-*)
+
+.PHONY: synth floorplan global_place place cts route final gds ci-flow ci reports clean
+
+synth: $(STAMPS)/synth-$(SYNTH_HASH)
+floorplan: $(STAMPS)/floorplan-$(FLOORPLAN_HASH)
+global_place: $(STAMPS)/global_place-$(GLOBAL_PLACE_HASH)
+place: $(STAMPS)/place-$(PLACE_HASH)
+cts: $(STAMPS)/cts-$(CTS_HASH)
+route: $(STAMPS)/route-$(ROUTE_HASH)
+final: $(STAMPS)/final-$(FINAL_HASH)
+
+# Synthesis
+$(STAMPS)/yosys-$(YOSYS_HASH):
+	@$(call check_inputs,$(YOSYS_INPUTS))
+	$(call forget,yosys synth floorplan global_place place cts route final)
+	mkdir -p $$(readlink -m $(WORK_HOME))
+	$(ORFS) clean_synth
+	$(ORFS) do-yosys-canonicalize do-yosys
+	mkdir -p $(STAMPS) && touch $@
+
+# Netlist database with the constraints and scan flops. The scan swap replaces the flops that
+# the exceptions name, so OpenSTA's copy of the constraints loses them, and the floorplan
+# reads the original file instead.
+$(STAMPS)/synth-$(SYNTH_HASH): | $(STAMPS)/yosys-$(YOSYS_HASH)
+	@$(call check_inputs,$(SYNTH_INPUTS))
+	$(call forget,synth floorplan global_place place cts route final)
+	cp constraints/func.sdc $(RESULTS_DIR)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+	cp constraints/func.sdc $(RESULTS_DIR)/1_synth.sdc
+	touch $@
+
+# Outline, macros, taps and grid
+$(STAMPS)/floorplan-$(FLOORPLAN_HASH): | $(STAMPS)/synth-$(SYNTH_HASH)
+	@$(call check_inputs,$(FLOORPLAN_INPUTS))
+	$(call forget,floorplan global_place place cts route final)
+	openroad -no_splash -exit -python flow/floorplan.py --odb $(RESULTS_DIR)/1_synth.odb --output build/floorplan
+	$(ORFS) clean_floorplan
+	$(ORFS) do-floorplan
+	touch $@
+
+# Global placement and pins
+$(STAMPS)/global_place-$(GLOBAL_PLACE_HASH): | $(STAMPS)/floorplan-$(FLOORPLAN_HASH)
+	@$(call check_inputs,$(GLOBAL_PLACE_INPUTS))
+	$(call forget,global_place place cts route final)
+	$(ORFS) clean_place
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+# Resizing and detailed placement
+$(STAMPS)/place-$(PLACE_HASH): | $(STAMPS)/global_place-$(GLOBAL_PLACE_HASH)
+	@$(call check_inputs,$(PLACE_INPUTS))
+	$(call forget,place cts route final)
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+# Clock tree and timing repair
+$(STAMPS)/cts-$(CTS_HASH): | $(STAMPS)/place-$(PLACE_HASH)
+	@$(call check_inputs,$(CTS_INPUTS))
+	$(call forget,cts route final)
+	$(ORFS) clean_cts
+	$(ORFS) do-cts
+	touch $@
+
+# Global and detailed routing
+$(STAMPS)/route-$(ROUTE_HASH): | $(STAMPS)/cts-$(CTS_HASH)
+	@$(call check_inputs,$(ROUTE_INPUTS))
+	$(call forget,route final)
+	$(ORFS) clean_route
+	$(ORFS) do-route
+	touch $@
+
+# Final report and GDS
+$(STAMPS)/final-$(FINAL_HASH): | $(STAMPS)/route-$(ROUTE_HASH)
+	@$(call check_inputs,$(FINAL_INPUTS))
+	$(call forget,final)
+	$(ORFS) clean_finish
+	$(ORFS) do-finish do-gds
+	touch $@
+
+gds: final
+
+# CI: the flow through global placement, then the placement checks
+ci-flow: global_place
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/check_place.tcl RUN_LOG_NAME_STEM=3_3_check
+
+# Every check of the continuous integration
+ci:
+	bash scripts/ci.sh
+
+# Cell counts and worst paths by unit, and a picture of the layout
+REPORT_STAGE ?= 3_place
+reports:
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report_units.tcl RUN_LOG_NAME_STEM=report_units_$(REPORT_STAGE) \
+		REPORT_STAGE=$(REPORT_STAGE)
+	$(if $(filter 1_%,$(REPORT_STAGE)),,openroad -no_splash -exit -python flow/layout_picture.py \
+		$(RESULTS_DIR)/$(REPORT_STAGE).odb $(WORK_HOME)/reports/asap7/hfe/$(FLOW_VARIANT)/$(REPORT_STAGE).png)
+
+clean:
+	rm -rf $(WORK_HOME)/*/asap7/hfe/$(FLOW_VARIANT) $(STAMPS)

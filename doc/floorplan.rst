@@ -1,0 +1,302 @@
+Floorplan
+=========
+
+hfe is a rectangle of 1.6:1 with its long side east-west, so that samples enter at the ADC pins on the west edge and leave as baseband on the east edge. The snapshot banks sit in the two west corners, the NCO table banks in the middle band, and polarization X runs along the north half of the block with polarization Y mirrored below it. Clocks and resets enter at the middle of the south edge, and the host and scan ports along the north edge.
+
+The figures in this chapter come from ``flow/floorplan.py`` run on the synthesis result of the base variant (``build/flow/results/asap7/hfe/base/1_synth.odb`` with 7,189 scan flops), and the check results from the placement of that run.
+
+Outline
+-------
+
+The core is sized so that the standard cells, counted with their scan flops, and the eight macros fill 52% of it. Scan flops (SDFHx*) are larger than the DFFHQNx* that synthesis maps, so ``floorplan.py`` counts every plain flop at the area of its scan twin. The core width is rounded to 1.728 um, which is a whole number of placement sites (0.054 um) and of M7 tracks (0.064 um), and the height to whole rows (0.27 um). The die adds 3.456 um east and west and 2.16 um north and south, in the same 1.6:1 ratio, so the die keeps the aspect of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Standard cells with scan flops
+     - 14,044.6 um2
+   * - Macros (4 x 351.1 um2 and 4 x 702.2 um2)
+     - 4,213.4 um2
+   * - Core
+     - 236.736 x 148.230 um, 35,091.4 um2
+   * - Utilization at floorplan
+     - 52.03%
+   * - Die
+     - 243.648 x 152.550 um, aspect 1.597:1
+
+The outline is fixed at RTL freeze. From then on, run ``floorplan.py`` with ``--cell-area`` and the frozen cell area, so that a later netlist moves neither the outline nor the macros.
+
+Macros
+------
+
+Every macro has its pins on the west edge of its own frame, on M4, with the read data in the lower 16 to 18 um and the address and control at the top. The banks are therefore placed in pairs that face each other across a shared channel, one mirrored about the north-south axis (MY) and one unmirrored (R0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Instance
+     - Macro
+     - Orientation
+     - Origin (um)
+   * - S0
+     - u_snapshot.u_bank_0.u_macro
+     - fakeram_256x64
+     - MY
+     - 3.456, 108.000
+   * - S1
+     - u_snapshot.u_bank_1.u_macro
+     - fakeram_256x64
+     - R0
+     - 36.396, 108.000
+   * - S2
+     - u_snapshot.u_bank_2.u_macro
+     - fakeram_256x64
+     - R180
+     - 3.456, 3.240
+   * - S3
+     - u_snapshot.u_bank_3.u_macro
+     - fakeram_256x64
+     - MX
+     - 36.396, 3.240
+   * - T0
+     - u_nco.u_table_0.u_macro
+     - fakeram7_256x32
+     - MY
+     - 73.494, 56.160
+   * - T1
+     - u_nco.u_table_1.u_macro
+     - fakeram7_256x32
+     - R0
+     - 98.064, 56.160
+   * - T2
+     - u_nco.u_table_2.u_macro
+     - fakeram7_256x32
+     - MY
+     - 106.434, 56.160
+   * - T3
+     - u_nco.u_table_3.u_macro
+     - fakeram7_256x32
+     - R0
+     - 131.004, 56.160
+
+The snapshot banks take the west corners because their capture path from the FIFO can take any number of register stages. The south pair is the north pair mirrored about the east-west axis. The table banks sit at mid-height with their group centred at 43.5% of the core width, between the X and Y mixers, and the NCO logic lies east of them, where the loop correction returns from the frequency detector. T1 and T2 stand back to back.
+
+Each lane's fold and cosine and sine registers belong at mid-height in the lane's channel, so that the X mixer to the north and the Y mixer to the south are reached over the same distance. The read data pins are in the lower part of the bank, so the read data wires are not symmetric:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path (vertical distance)
+     - Length (um)
+   * - Read data pins (centre) to the lane register at mid-height
+     - 11.9
+   * - Lane register to the centre of the X mixer band
+     - 49.4
+   * - Lane register to the centre of the Y mixer band
+     - 49.4
+   * - Read data pins straight to the X mixer band
+     - 61.3
+   * - Read data pins straight to the Y mixer band
+     - 37.5
+
+Macro origins are on the manufacturing grid, on the site grid and on the row grid of the core. Every signal pin is also on an M4 track. The pins of a bank flipped north-south (MX, R180) land on tracks only at origins 1.08 um off the 2.16 um pattern of the unflipped banks, so the south snapshot pair stands 1.08 um above the core edge. ``flow/macro_place.tcl`` finds the banks by macro name and instance order, places them with ``place_macro -exact`` and sets them LOCKED, which leaves nothing to the automatic macro placer. Rows are cut 2 um around every bank (MACRO_ROWS_HALO_X and MACRO_ROWS_HALO_Y), and the macro power grid keeps the same halo.
+
+Channels
+~~~~~~~~
+
+The channels beside the macro pins are 16.2 um wide (300 sites), rounded up to the site grid. Inside the halos they leave rows of 12.15 um, and the tap cell inserter puts a tap cell at both ends of every such row, so every cell in a channel is within 6.1 um of a tap. The SRAM inputs need 50 ps of hold at every corner, about five buffers each. A table channel serves 84 inputs and a snapshot channel 148, which is 420 and 740 BUFx2 cells, or 31 and 54 um2 against the 510 um2 of rows in a channel.
+
+Pins
+----
+
+Pins are constrained by edge in ``flow/io_pins.tcl`` and placed by the flow's pin placer after global placement, on M4 on the west and east edges and on M5 on the north and south edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Stretch (um)
+   * - adc_x_data
+     - west
+     - 76.275 to 108.000
+   * - adc_y_data
+     - west
+     - 45.240 to 76.275
+   * - bb_x_data
+     - east
+     - 78.275 to 150.390
+   * - bb_valid
+     - east
+     - 74.275 to 78.275
+   * - bb_y_data
+     - east
+     - 2.160 to 74.275
+   * - scan_in, scan_out, scan_en, scan_mode
+     - north
+     - 24.365 to 97.459
+   * - s_axi_*
+     - north
+     - 109.642 to 231.466
+   * - clk_adc, clk_core, clk_cfg, clk_scan, rst_adc_n, rst_core_n, rst_cfg_n
+     - south
+     - 109.642 to 134.006
+
+The ADC pins occupy the middle band between the snapshot pairs. The clocks and resets sit in the middle tenth of the south edge.
+
+M7 reservation bands
+--------------------
+
+The modem top routes its own buses over the block on one third of the M7 tracks. Counting M7 tracks from the west edge of the die (the first at x = 0.016 um, pitch 0.064 um), each group of 48 tracks has its middle 16 reserved. A band therefore repeats every 3.072 um, and inside the block it is a routing obstruction on M7 only, 0.992 um wide, from the west edge of its first wire to the east edge of its last. No signal wire, power shape or via of the block may touch M7 inside a band, while the tracks next to a band stay usable at the layer's minimum spacing. The die holds 79 bands.
+
+``flow/m7_bands.tcl`` creates the obstructions ahead of the power grid. Note that the global router also blocks the track on each side of a band, so it counts about 18 of every 48 tracks as taken. Note also that the flow's final report deletes all routing obstructions before it writes ``6_final.def``, so that file shows no bands. ``6_final.odb`` is written before the deletion and keeps them.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - rails on the rows
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - straps, 2.16 over the macros
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - straps
+   * - M7
+     - vertical
+     - 0.544
+     - 12.288
+     - straps in the gaps between bands
+   * - M8
+     - horizontal
+     - 1.6
+     - 12.288
+     - straps
+   * - M9
+     - vertical
+     - 1.6
+     - 12.288
+     - straps and the block's supply pins
+
+The M7, M8 and M9 straps come in VDD and VSS pairs one band period (3.072 um) apart, and the pair repeats every four periods. Each M7 strap is centred on the 17th of the 32 tracks between two bands, 0.80 um clear of the band to its west and 0.74 um clear of the band to its east, so the via stacks from M8 down pass through M7 only between the bands. M9 straps stand over the M7 straps. The macros join the grid through M5 straps of 0.12 um every 2.16 um over their M4 supply pins, connected down to M4 and up to M6. The block's supply pins are the M9 straps.
+
+pdngen's default via arrays break the spacing rules of the sign-off deck above M6, so ``flow/pdn.tcl`` sets the cut pitch of the M6-M7 vias to 0.078 um and of the M8-M9 vias to 0.114 um. The V6 and V7 cuts then stand 46 nm apart and the V8 cuts 74 nm.
+
+Feed points for IR analysis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Until the modem top fixes the position of the block, its bumps are taken to lie on a 50 um grid for each rail counted from the block origin, VDD at (25 + 50i, 25 + 50j) um and VSS at (50 + 50i, 50 + 50j) um. A bump feeds the M9 straps of its net under a 16 um pad. ``floorplan.json`` lists the feed points (24 for each net), which go into the ``[power]`` section of ``signoff/hfe.toml`` as ``sources.VDD`` and ``sources.VSS``. The VDD bump at (25, 25) um, for example, gives ``["M9", 18.448, 25.0]`` and ``["M9", 30.736, 25.0]``.
+
+Running the floorplan
+---------------------
+
+You run ``floorplan.py`` after synthesis and before the floorplan stage:
+
+.. code-block:: sh
+
+   openroad -python -exit flow/floorplan.py --odb build/flow/results/asap7/hfe/base/1_synth.odb --output build/floorplan
+
+It writes ``floorplan.mk`` (DIE_AREA and CORE_AREA), ``floorplan.tcl`` (the figures that the hooks read) and ``floorplan.json`` (every figure, for the check). The macro and band hooks compare the database's core and die with the figures and stop if they differ, so you must rerun ``floorplan.py`` after every synthesis until the outline is frozen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ORFS variable
+     - Value
+   * - DIE_AREA, CORE_AREA
+     - from ``build/floorplan/floorplan.mk``
+   * - HFE_FLOORPLAN
+     - ``build/floorplan/floorplan.tcl``
+   * - MACRO_PLACEMENT_TCL
+     - ``flow/macro_place.tcl``
+   * - IO_CONSTRAINTS
+     - ``flow/io_pins.tcl``
+   * - PRE_PDN_TCL
+     - ``flow/m7_bands.tcl``
+   * - PDN_TCL
+     - ``flow/pdn.tcl``
+   * - MAX_ROUTING_LAYER
+     - M7
+
+Checking the floorplan
+~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/check_floorplan.py`` holds a placed or later database and the flow settings to the plan, and prints one line for each check as it goes. It exits with 1 on any failure, and on any input or setting that it cannot read.
+
+.. code-block:: sh
+
+   openroad -python scripts/check_floorplan.py --odb build/flow/results/asap7/hfe/base/3_place.odb
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Requirement
+   * - Settings
+     - MAX_ROUTING_LAYER is M7, DIE_AREA and CORE_AREA as planned, the three hook files as above
+   * - Outline
+     - die aspect 1.6:1 within 1%, die and core as planned
+   * - Utilization
+     - 52% within 1 point at floorplan, every cell placed, at most 65% of the free area placed (cells and taps over the core less the macros)
+   * - Macros
+     - inside the core, on the grids, LOCKED or FIRM, no overlap, orientation and origin as planned
+   * - Channels
+     - at least 15 um beside the pins of every macro
+   * - Ports
+     - each on its planned edge and stretch, on the edge's pin layer, clocks and resets within the middle third of the south edge
+   * - M7 bands
+     - present as planned, one period and one width, one third of the tracks, aligned to the track grid
+   * - Band contents
+     - no M7 wire, fill or via of any net inside a band
+   * - Top layer
+     - no signal wire, via or pin above M7
+   * - Supply pins
+     - VDD and VSS pins on M9 only
+   * - Scan
+     - every flop is an SDFH scan flop
+
+The ceiling of 65% of the free area is the level at which legalization starts to cost setup slack on ASAP7.
+
+On the placement of the run above (``3_place.odb``), all 71 checks passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Value
+   * - Utilization placed
+     - 49.15% of the free area, 55.25% with the macros
+   * - Narrowest pin channel
+     - 16.21 um
+   * - Signal ports on their planned edges
+     - 276 of 276
+   * - M7 bands, and supply shapes inside them
+     - 79, none
+   * - Supply pins on M9
+     - 20 VDD, 19 VSS
+   * - Scan flops
+     - 7,189 of 7,189
+
+``tests/check_floorplan_test.sh`` shows that the check can fail. It breaks copies of a database in five ways (a table bank moved onto its neighbour, an ADC pin moved to the east edge, a band deleted, a signal wire dropped into a band, a plain flop added) and expects each copy to fail with its own message, on a check that passes on the unbroken database. Its arguments default to the placed database, ``build/floorplan/floorplan.json`` and ``flow/config.mk``:
+
+.. code-block:: sh
+
+   tests/check_floorplan_test.sh build/flow/results/asap7/hfe/base/3_place.odb

@@ -1,0 +1,224 @@
+Implementation flow
+===================
+
+``hfe`` is implemented flat on ASAP7 with OpenROAD-flow-scripts (ORFS). The Makefile at the root of the repository runs ORFS with the design configuration ``flow/config.mk``, and every stage writes its database, reports and logs under ``build/flow``. The flow needs the installed tools only: Yosys with its slang front end, OpenROAD, and ORFS in ``$FLOW_HOME``.
+
+Running the flow
+----------------
+
+You run every target from the root of the repository. A target runs the stages before it that are missing or out of date.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Stages
+     - Result
+   * - ``make synth``
+     - Yosys synthesis, scan flop swap
+     - ``1_synth.odb``
+   * - ``make floorplan``
+     - outline, macros, taps, power grid
+     - ``2_floorplan.odb``
+   * - ``make global_place``
+     - global placement, scan stitching, pins
+     - ``3_3_place_gp.odb``
+   * - ``make place``
+     - resizing, detailed placement
+     - ``3_place.odb``
+   * - ``make cts``
+     - clock tree, timing repair
+     - ``4_cts.odb``
+   * - ``make route``
+     - global and detailed routing
+     - ``5_route.odb``
+   * - ``make final``
+     - final report, GDS
+     - ``6_final.odb``, ``6_final.gds``
+   * - ``make ci-flow``
+     - the flow through global placement, then the placement checks
+     - ``logs/.../3_3_check.log``
+   * - ``make ci``
+     - every check of the continuous integration (``scripts/ci.sh``)
+     - ``build/ci``
+   * - ``make reports``
+     - cells and worst paths by unit, a layout picture
+     - ``logs/.../report_units_3_place.log``, ``reports/.../3_place.png``
+
+Results are in ``build/flow/results/asap7/hfe/base``, reports in ``build/flow/reports/asap7/hfe/base`` and logs in ``build/flow/logs/asap7/hfe/base``. ``build`` is not part of the repository, and the Makefile creates what it needs. ``make clean`` removes the results of the variant.
+
+The size parameter
+~~~~~~~~~~~~~~~~~~
+
+The RTL default of CANCEL_TAPS is used unless you give another value on the command line. That run is built as a variant of its own, so the default results stay in place:
+
+.. code-block:: sh
+
+   make synth CANCEL_TAPS=2
+   make reports CANCEL_TAPS=2 REPORT_STAGE=1_synth
+
+The variant is named ``taps2`` and its results are in ``build/flow/results/asap7/hfe/taps2``.
+
+When a stage runs again
+-----------------------
+
+Each stage leaves a stamp file in ``build/flow/stamps/<variant>``. The stamp is named by a hash of the stage's inputs and the hash of the stage before it, so a stage runs again when the content of one of its inputs changes, whatever the file dates. The inputs of each stage are the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Inputs
+   * - Yosys
+     - the RTL files that ``design.json`` lists, ``flow/synth.tcl``, the clock periods of ``constraints/func.sdc``, the part of ``flow/config.mk`` above the floorplan settings, CANCEL_TAPS, the thread count and the list of cells not to use
+   * - Synthesis database
+     - ``constraints/func.sdc``, ``flow/scan_swap.tcl``
+   * - Floorplan
+     - the floorplan section of ``flow/config.mk``, ``flow/floorplan.py``, ``flow/macro_place.tcl``, ``flow/io_pins.tcl``, ``flow/m7_bands.tcl``, ``flow/pdn.tcl``
+   * - Global placement
+     - the placement section of ``flow/config.mk``, ``flow/scan_stitch.tcl``
+   * - Clock tree
+     - the clock tree section of ``flow/config.mk``, ``flow/post_cts.tcl``
+
+A change of the constraints other than a clock period therefore redoes the synthesis database and everything after it, but not Yosys. When you add a setting to ``flow/config.mk``, put it under the heading of the first stage that reads it, because the headings divide the file for the hashes.
+
+Settings by stage
+-----------------
+
+Libraries
+~~~~~~~~~
+
+The standard cells are LVT, RVT and SLVT, with LVT named first because the platform takes the flops, the clock buffers and the tie cells from the first Vt. Synthesis maps at the slow corner (``CORNER = WC``, SS 0.63 V 100 C). From the floorplan on, OpenROAD loads a slow and a fast corner (``CORNERS = slow fast``), each with the Liberty views of both memories, so that repair sees setup at SS and hold at FF in one session.
+
+The platform sets ``DONT_USE_CELLS`` with a plain assignment, so the Makefile passes the list on the command line. It adds DFFHQx4 to the platform's list, because Yosys otherwise maps every flop to that cell and it has no scan twin. ``SDF*`` and ``ICG*`` stay in the list, which keeps Yosys from mapping to scan flops or clock gates and the resizer from adding them. Note that the resizer still changes the drive and Vt of the scan flops that the swap has put in. The clock gates of the RTL are instances of ICGx2 and pass through synthesis and resizing unchanged.
+
+The thread count is fixed at 8 (``NUM_CORES``), because the placer and the resizer give slightly different results with another count.
+
+Synthesis
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Reason
+   * - ``SYNTH_HDL_FRONTEND``
+     - slang
+     - The RTL is SystemVerilog.
+   * - ``SYNTH_HIERARCHICAL``, ``SYNTH_MINIMUM_KEEP_SIZE``
+     - 1, 200
+     - ABC maps each unit on its own. On the flat design it maps the slowest path for least delay and relaxes every other path to that delay, which slowed every unit by 160 to 200 ps.
+   * - ``SYNTH_SCRIPT``
+     - ``flow/synth.tcl``
+     - It runs the stock script and then flattens the mapped netlist, so that registers keep their flat names (``u_adc_fifo.write_gray[3]$_DFF_P_``), which the constraints and the sign-off settings use, and every logic cell is prefixed with its unit.
+   * - ``ADDER_MAP_FILE``
+     - empty
+     - The platform's map builds adders from FAx1 and HAxp5, whose carry chains are too slow at SS. ABC maps the adders instead.
+   * - ``SYNTH_ARGS``
+     - ``-noabc``
+     - Yosys's generic ABC pass before the library mapping made timing worse and took 40% longer, and on the frequency detector alone it did not end in 18 minutes.
+   * - ``ABC_AREA``
+     - 0
+     - ABC maps for delay.
+
+Register names are kept as Yosys writes them, so the sign-off equivalence check can pair registers by name. The per-unit cell counts in ``reports/.../synth_stat.txt`` are written before the netlist is flattened.
+
+Scan flop swap
+~~~~~~~~~~~~~~
+
+``flow/scan_swap.tcl`` runs after Yosys, in ``POST_SYNTH_TCL``, because the flow's ``scan_replace`` fails on ASAP7. It replaces every DFFHQNx1, x2 and x3 by the SDFH cell of the same drive and Vt, keeps the instance name, and connects SE to the port ``scan_en``. Until the chains are stitched, SI is tied to the flop's own QN. The script stops with an error on any other flop or latch, because such a cell has no scan twin in the kit. The synthesis netlist ``1_2_yosys.v`` is the one without scan flops.
+
+The swap replaces the flops that the exceptions of ``constraints/func.sdc`` name, so the copy of the constraints that OpenSTA writes in the same session loses their ``-from`` and ``-to`` lists. The Makefile therefore puts the original file in place of ``1_synth.sdc``, and the floorplan reads it on the swapped netlist, where the names are the same.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan itself is described in the Floorplan chapter. ``flow/floorplan.py`` reads ``1_synth.odb`` and writes the outline, macro origins, pin stretches, M7 bands and strap pitches into ``build/floorplan``. ``flow/config.mk`` includes its ``floorplan.mk`` for ``DIE_AREA`` and ``CORE_AREA``. The hooks are the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ORFS variable
+     - Hook
+   * - ``MACRO_PLACEMENT_TCL``
+     - ``flow/macro_place.tcl``
+   * - ``IO_CONSTRAINTS``
+     - ``flow/io_pins.tcl``
+   * - ``PRE_PDN_TCL``
+     - ``flow/m7_bands.tcl``, which must run before the grid
+   * - ``PDN_TCL``
+     - ``flow/pdn.tcl``
+
+``HOLD_SLACK_MARGIN`` is 20 ps. The memories need about 50 ps of hold at every corner, and the margin leaves room for the clock tree's skew.
+
+Placement
+~~~~~~~~~
+
+``flow/scan_stitch.tcl`` runs after the first global placement, in ``POST_GLOBAL_PLACE_SKIP_IO_TCL``, when every flop has a location but the pins and the port buffers are not yet placed. It cuts the core into eight vertical strips with equal numbers of scan flops and stitches one chain in each, from ``scan_in[k]`` to ``scan_out[k]``. Within a strip, the flops of each clock tree are ordered in a serpentine of five-row bands. Where a chain passes from one clock tree to another, a DLLx1 lockup latch clocked by the earlier tree is inserted. Synchronizer first stages are put at the start of their group, so no chain ends on one. The chain order is written to ``reports/.../scan_chains.txt``. The chains invert at every flop, because SDFH has only a QN output.
+
+Clock tree
+~~~~~~~~~~
+
+The port budgets count from the built tree, so the constraints are read again after clock tree synthesis. ``SKIP_CTS_REPAIR_TIMING = 1`` stops the stock repair, and ``flow/post_cts.tcl`` (``POST_CTS_TCL``) sets ``::clock_tree_built``, reads ``constraints/func.sdc`` from ``HFE_FUNC_SDC``, repairs setup and hold at both corners and legalizes the new buffers. ORFS unsets ``SDC_FILE`` after synthesis, so the path is passed under that name of our own. Note that the stage's own report in ``reports/.../4_cts_final.rpt`` shows the slack before this repair, and ``4_cts_post_repair.rpt`` shows it after.
+
+Reports
+-------
+
+``make reports`` reads the database of ``REPORT_STAGE`` (``3_place`` unless you give another) in a session of its own, with the slow corner only and ``constraints/func.sdc``, as sign-off reads it. The result is in ``logs/.../report_units_<stage>.log`` and holds the following tables.
+
+- Cells by unit. Logic cells are all cells other than buffers, tie cells, taps and fillers, and they include the flops. A cell is counted with the unit whose instance name it carries, and a cell without one with the unit of the first register that it feeds.
+- WNS and TNS of setup. Before placement the netlist is timed without wires.
+- The 20 worst endpoints with their start and end units, and the number of paths and the worst slack for each pair of units.
+- The number of failing endpoints and the worst slack in each unit.
+
+Its slack can differ by some picoseconds from the flow's own reports, which load both corners in one session.
+
+For a placed stage, ``make reports`` also draws ``reports/.../<stage>.png``, with each cell in the colour of its unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Colour
+     - Unit
+   * - red, orange
+     - canceller X, Y
+   * - green, light green
+     - half-band decimator X, Y
+   * - blue
+     - frequency detector
+   * - purple, magenta
+     - mixer X, Y
+   * - yellow
+     - NCO
+   * - cyan
+     - ADC FIFO
+   * - maroon
+     - loop filter
+   * - teal, brown, olive, apricot
+     - snapshot, register file, configuration bridge, AXI slave
+   * - grey, light grey, dark grey
+     - other cells, taps, macros
+
+Placement checks
+----------------
+
+``make ci-flow`` runs ``flow/check_place.tcl`` on ``3_3_place_gp.odb``. Every item is printed as PASS or FAIL, and the target fails if any item fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Fails when
+   * - sdc matches
+     - ``constraints/func.sdc``, read on the placed netlist, names an object that does not exist
+   * - constrained
+     - ``check_setup`` reports an unconstrained endpoint, a port without a delay, an unclocked register, a loop or a generated clock problem
+   * - macro fixed, orientation, inside core, on grid, overlap
+     - a macro is not fixed, is rotated by 90 degrees, leaves the core, is off the manufacturing grid or overlaps another
+   * - supply pins
+     - after ``global_connect``, a supply pin of any instance has no net
+   * - supply grid
+     - ``check_power_grid -floorplanning`` finds a macro or pin of VDD or VSS that the grid does not reach
+   * - scan chain, coverage, balance
+     - a chain does not lead from ``scan_in[k]`` to ``scan_out[k]``, ends on a synchronizer's first stage, a scan flop is on no chain or on two, or the longest chain is more than 10% longer than the shortest

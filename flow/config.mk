@@ -1,0 +1,67 @@
+# hfe flow configuration
+
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export FLOW_ROOT
+
+export DESIGN_NAME = hfe
+export PLATFORM    = asap7
+
+# Design sources
+export VERILOG_FILES = $(addprefix $(FLOW_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_ROOT)/design.json))
+export SDC_FILE      = $(FLOW_ROOT)/constraints/func.sdc
+
+# The SDC path under a name of our own, because ORFS unsets SDC_FILE after synthesis
+export HFE_FUNC_SDC = $(SDC_FILE)
+
+ifneq ($(strip $(CANCEL_TAPS)),)
+export VERILOG_TOP_PARAMS = CANCEL_TAPS $(CANCEL_TAPS)
+endif
+
+# Memories
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Libraries and corners
+# LVT comes first because the first Vt named gives the flops and the clock buffers.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_ARGS         = -noabc
+export ABC_AREA           = 0
+
+# ABC maps each unit on its own, because on the flat design it relaxes every path to the
+# slowest one. flow/synth.tcl flattens the mapped units afterwards.
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 200
+export SYNTH_SCRIPT            = $(FLOW_ROOT)/flow/synth.tcl
+
+# The stock FAx1/HAxp5 adder map gives slow carry chains at the slow corner, so ABC maps the adders.
+export ADDER_MAP_FILE =
+
+export POST_SYNTH_TCL = $(FLOW_ROOT)/flow/scan_swap.tcl
+
+# Floorplan
+# flow/floorplan.py sizes the outline from the synthesized cells and writes the figures that the hooks read.
+export HFE_FLOORPLAN = $(FLOW_ROOT)/build/floorplan/floorplan.tcl
+-include $(FLOW_ROOT)/build/floorplan/floorplan.mk
+export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/macro_place.tcl
+export IO_CONSTRAINTS      = $(FLOW_ROOT)/flow/io_pins.tcl
+export PRE_PDN_TCL         = $(FLOW_ROOT)/flow/m7_bands.tcl
+export PDN_TCL             = $(FLOW_ROOT)/flow/pdn.tcl
+export HOLD_SLACK_MARGIN   = 20
+
+# Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/flow/scan_stitch.tcl
+export PLACE_DENSITY = 0.60
+
+# Clock tree
+# Timing is repaired in POST_CTS_TCL, after the SDC has been read again against the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_ROOT)/flow/post_cts.tcl

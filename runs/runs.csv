@@ -1,0 +1,12 @@
+run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
+001-synth-noabc,2026-12-21,57924f2,synth,-223.5,-156779,,,,16099.0,118997,flat with the generic ABC pass; CANCEL_TAPS 2; no wires
+001-synth-noabc,2026-12-21,57924f2,synth,-205.0,-124897,,,,16106.1,118628,flat with -noabc (kept); CANCEL_TAPS 2; no wires
+002-synth-by-unit,2026-12-21,57924f2,synth,-299.0,-60470,,,,17548.9,130958,by unit and flattened after ABC (kept); CANCEL_TAPS 2; no wires
+003-first-synthesis,2026-12-21,57924f2,synth,-281.9,-29180,,,,14044.6,104172,CANCEL_TAPS 1; no wires
+003-first-synthesis,2026-12-21,57924f2,synth,-310.5,-72351,,,,17451.5,130275,CANCEL_TAPS 2; no wires
+004-first-placement,2026-12-21,57924f2,place,-216.1,-49162,,0.0996,,15041.2,104178,CANCEL_TAPS 1; ideal clocks; utilization 55%; gpl overflow 0.0996
+005-placement-checks,2026-12-21,57924f2,place,,,,,,,,broken copy of the run 004 database; 12 planted faults and 12 checks failed
+006-placement,2026-12-21,d1543c4,synth,-31.5,-136,,,,14054.5,102207,CANCEL_TAPS 1; no wires
+006-placement,2026-12-21,d1543c4,synth,-146.3,-3467,,,,17433.5,127378,CANCEL_TAPS 2; no wires
+006-placement,2026-12-21,d1543c4,place,-32.8,-286,-9.4,0.0995,,13978.6,102213,CANCEL_TAPS 1; ideal clocks; utilization 52%; gpl overflow 0.0995
+007-cts-trial,2026-12-21,d1543c4,cts,-1.6,-3,-68.6,,,14816.1,102532,stock tree; after the repair in flow/post_cts.tcl; before it -338.0 ps

@@ -1,0 +1,72 @@
+#!/usr/bin/env bash
+# Continuous integration checks
+
+set -u -o pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+# run one check and count it
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  if "$@" > "$out/$name.log" 2>&1; then
+    echo "--- $name passed"
+    passed=$((passed + 1))
+  else
+    echo "--- $name FAILED (log: $out/$name.log)"
+    tail -n 30 "$out/$name.log"
+    failed=$((failed + 1))
+    failures+=("$name")
+  fi
+}
+
+# pass only when the command fails
+expect_failure() {
+  if "$@"; then
+    echo "expected a failure"
+    return 1
+  fi
+  return 0
+}
+
+# check the sign-off verdict of a partial run
+signoff_partial() {
+  local folder=$1
+  shift
+  signoff run signoff/hfe.toml "$@" --out "$folder" | tee "$folder.txt"
+  local status=${PIPESTATUS[0]}
+  if [ "$status" -ne 0 ]; then
+    return "$status"
+  fi
+  grep -qE '^SIGNOFF (PARTIAL|OPEN|PASS)' "$folder.txt"
+}
+
+# function checks on the RTL
+step function signoff_partial "$out/function" --only lock,design,bench,mutants
+
+# four-state reset check, and its failure with the clock gates' reset terms removed
+step xcheck bash scripts/reset_xcheck.sh
+step xcheck_fault expect_failure bash scripts/reset_xcheck.sh --fault
+
+# flow through global placement, with its placement checks
+step flow make ci-flow
+
+# constraints and taps on the placed database
+placed=build/flow/results/asap7/hfe/base/3_3_place_gp.odb
+step early signoff_partial "$out/early" --early "$placed"
+
+# floorplan and scan targets, and the check's own failing cases
+step floorplan openroad -python scripts/check_floorplan.py --odb "$placed"
+step floorplan_fault bash tests/check_floorplan_test.sh "$(pwd)/$placed"
+
+echo "${passed} passed, ${failed} failed"
+if [ "$failed" -ne 0 ]; then
+  echo "failed: ${failures[*]}"
+  exit 1
+fi
