@@ -71,7 +71,7 @@ check_inputs = missing="$(filter-out $(wildcard $(1)),$(1))"; \
 	if [ -n "$$missing" ]; then echo "Missing flow inputs: $$missing"; exit 1; fi
 forget = rm -f $(foreach stage,$(1),$(STAMPS)/$(stage)-*)
 
-.PHONY: synth floorplan global_place place cts route final gds ci-flow ci reports clean
+.PHONY: synth floorplan global_place place cts route final gds ci-flow ci xcheck reports clean
 
 synth: $(STAMPS)/synth-$(SYNTH_HASH)
 floorplan: $(STAMPS)/floorplan-$(FLOORPLAN_HASH)
@@ -158,6 +158,10 @@ ci-flow: global_place
 # Every check of the continuous integration
 ci:
 	bash scripts/ci.sh
+
+# Four-state reset check in Icarus
+xcheck:
+	bash scripts/reset_xcheck.sh
 
 # Cell counts and worst paths by unit, and a picture of the layout
 REPORT_STAGE ?= 3_place

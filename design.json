@@ -38,7 +38,20 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=stepped_if +level=low",
+      "+test=stepped_if +level=high +adc_phase=0.81",
+      "+test=tables",
+      "+test=snapshot +adc_phase=0.12",
+      "+test=axi",
+      "+test=fifo_start",
+      "+test=fifo_fault +adc_phase=0.55",
+      "+test=reset_adc +adc_phase=0.93",
+      "+test=reset_core",
+      "+test=reset_cfg +adc_phase=0.64"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/hfe_model.py",

@@ -17,14 +17,17 @@ RECIPROCAL = (120, 108, 98, 89, 82, 76, 71, 66)
 
 A_RESET = 1 << 29
 
-# invalid cycles ahead of a stream, as while the FIFO fills after a reset
+# lead a stream with invalid cycles, as while the FIFO fills after a reset
 LEAD_IN = 24
 
-# words that the stream flag waits for, and cycles from a FIFO word to the port
+# count the words that the stream flag waits for, and the cycles from a FIFO word to the port
 STREAM_FILL = 10
 PORT_DELAY = 10
 
-# register addresses of the interface
+# count the register stages from the mixer output to the cosine and sine register
+LOOP_STAGES = 21
+
+# map the registers of the interface
 ADDR_ID = 0x000
 ADDR_CONTROL = 0x004
 ADDR_NCO_FREQ = 0x008
@@ -178,10 +181,10 @@ class HfeModel:
     def reset(self):
         taps = self.config.cancel_taps
 
-        # FIFO output and stream flag
+        # clear the FIFO output and stream flag
         self.valid_run = 0
 
-        # NCO
+        # clear the NCO
         self.phi = 0
         self.m_k = [0, 0, 0, 0]
         self.p_k = [0, 0, 0, 0]
@@ -189,7 +192,7 @@ class HfeModel:
         self.quadrant = [0, 0, 0, 0]
         self.cs = [(0, 0)] * 4
 
-        # mixers
+        # clear the mixers
         self.xr = 0
         self.xr_flag = False
         self.products = ([(0, 0)] * 4, [(0, 0)] * 4)
@@ -197,12 +200,12 @@ class HfeModel:
         self.mixed = ([(0, 0)] * 4, [(0, 0)] * 4)
         self.mixed_flag = False
 
-        # decimators
+        # clear the decimators
         self.history = ([(0, 0)] * 28, [(0, 0)] * 28)
         self.decimator = [(((0, 0), (0, 0)), ((0, 0), (0, 0)), False)] * 4
         self.previous_y = (((0, 0), (0, 0)), ((0, 0), (0, 0)))
 
-        # cancellers
+        # clear the cancellers
         self.G_k = [[[0, 0] for _ in range(taps)] for _ in range(2)]
         self.sum_stages = [(None, False), (None, False)]
         self.o = (((0, 0), (0, 0)), ((0, 0), (0, 0)))
@@ -215,7 +218,7 @@ class HfeModel:
         self.e_step = None
         self.step_update = False
 
-        # frequency detector
+        # clear the frequency detector
         self.square = ((0, 0), (0, 0))
         self.square_flag = False
         self.q = ((0, 0), (0, 0))
@@ -242,7 +245,7 @@ class HfeModel:
         self.n = 0
         self.n_flag = False
 
-        # loop filter
+        # clear the loop filter
         self.P = 0
         self.I = 0
         self.c = 0
@@ -265,7 +268,7 @@ class HfeModel:
         s = self.valid_run >= STREAM_FILL
         held = self.outputs()
 
-        # NCO accumulator and lane multiples
+        # step the accumulator and the lane multiples
         c = self.c
         if valid:
             next_phi = (self.phi + 4 * F + 4 * c) & MASK32
@@ -274,12 +277,12 @@ class HfeModel:
         next_m_k = [0, (F + c) & MASK32, (2 * F + 2 * c) & MASK32, (3 * F + 3 * c) & MASK32]
         next_p_k = [(self.phi + self.m_k[k]) & MASK32 for k in range(4)]
 
-        # table read and quadrant fold
+        # read the tables and fold the quadrants
         next_table_word = [self.table[(self.p_k[k] >> 22) & 0xFF] for k in range(4)]
         next_quadrant = [self.p_k[k] >> 30 for k in range(4)]
         next_cs = [fold(self.table_word[k], self.quadrant[k]) for k in range(4)]
 
-        # mixer input, products and rounding
+        # register, multiply and round in the mixers
         next_xr = word
         next_xr_flag = s
         samples = word_samples(self.xr)
@@ -292,7 +295,7 @@ class HfeModel:
             for pol in range(2))
         next_mixed_flag = self.products_flag
 
-        # half-band decimator, four stages
+        # decimate in four stages
         new_y = []
         for pol in range(2):
             history = self.history[pol]
@@ -303,7 +306,7 @@ class HfeModel:
         next_decimator = [(new_y[0], new_y[1], self.mixed_flag)] + self.decimator[:3]
         y_x, y_y, y_flag = self.decimator[3]
 
-        # canceller products, sum, rounding
+        # cancel the image in three stages
         sums = []
         for pol, y in enumerate((y_x, y_y)):
             older = self.previous_y[pol]
@@ -324,7 +327,7 @@ class HfeModel:
                 for pol_sums in last_sums)
         next_o_flag = last_flag and config.run
 
-        # canceller update, delayed LMS
+        # update the taps, a delayed LMS
         o_flag = self.o_flag
         next_phase_bit = (not self.phase_bit) if o_flag else False
         next_update = self.phase_bit and o_flag and self.previous_o_flag and config.step != 0
@@ -353,7 +356,7 @@ class HfeModel:
                     G[0] = sat(G[0] - s_r, 28)
                     G[1] = sat(G[1] - s_i, 28)
 
-        # detector squares, each product registered before its rounding
+        # square twice, registering each product before its rounding
         next_square = tuple((a * a - b * b, 2 * a * b) for a, b in (self.o[0][0], self.o[1][0]))
         next_square_flag = o_flag
         next_q = tuple((sat(rnd(re, 7), 12), sat(rnd(im, 7), 12)) for re, im in self.square)
@@ -363,7 +366,7 @@ class HfeModel:
         next_z = tuple((sat(rnd(re, 8), 12), sat(rnd(im, 8), 12)) for re, im in self.fourth)
         next_z_flag = self.fourth_flag
 
-        # detector cross products and squares of z
+        # form the cross products and the squares of z
         z = self.z
         zp = self.previous_z
         next_cross = tuple((z[pol][1] * zp[pol][0], z[pol][0] * zp[pol][1]) for pol in range(2))
@@ -371,7 +374,7 @@ class HfeModel:
         next_z_squares = tuple((z[pol][0] * z[pol][0], z[pol][1] * z[pol][1]) for pol in range(2))
         next_z_squares_flag = self.z_flag
 
-        # detector sum, power and power average
+        # sum the polarizations and average the power
         next_D = sum(new - old for new, old in self.cross)
         next_D_flag = self.cross_flag
         next_pw = sum(sum(squares) for squares in self.z_squares)
@@ -382,7 +385,7 @@ class HfeModel:
             next_A = self.A
         next_E, next_m = leading(self.A)
 
-        # normalization product and shift
+        # normalize by the averaged power
         next_E1 = self.E
         next_N1_flag = self.D_flag
         if config.detector == "raw":
@@ -393,7 +396,7 @@ class HfeModel:
             next_n = normalize(self.N1, self.E1)
         next_n_flag = self.N1_flag
 
-        # loop filter
+        # filter the loop
         u = self.n << 16
         if config.loop_enable and self.n_flag:
             next_P = u >> config.kp
@@ -406,7 +409,7 @@ class HfeModel:
             next_I = 0
         next_c = sat(self.P + self.I, 32)
 
-        # registers load
+        # load the registers
         self.phi = next_phi
         self.m_k = next_m_k
         self.p_k = next_p_k
@@ -493,14 +496,14 @@ def selftest():
         if actual != expected:
             failures.append(name)
 
-    # rounding and saturation
+    # check rounding and saturation
     check("rnd(5, 1)", rnd(5, 1), 3)
     check("rnd(-5, 1)", rnd(-5, 1), -2)
     check("rnd(-6, 2)", rnd(-6, 2), -1)
     check("sat12(2048)", sat(2048, 12), 2047)
     check("sat12(-2049)", sat(-2049, 12), -2048)
 
-    # table and quadrant fold
+    # check the table and the quadrant fold
     table = standard_table()
     check("table entry 0", hex(table[0]), "0x7fff0000")
     check("table entry 128", hex(table[128]), "0x5a825a82")
@@ -509,12 +512,12 @@ def selftest():
     check("fold quadrant 2", fold(0x7FFF0000, 2), (-32767, 0))
     check("fold quadrant 3", fold(0x7FFF0000, 3), (0, -32767))
 
-    # mixer
+    # check the mixer
     check("mix(-128, 32767, 0)", mix(-128, 32767, 0), (-2048, 0))
     check("mix(127, 32767, 0)", mix(127, 32767, 0), (2032, 0))
     check("mix(100, 0, 23170)", mix(100, 0, 23170), (0, -1131))
 
-    # half-band decimator
+    # check the half-band decimator
     dc = [(1000, -500)] * 23
     check("half-band DC", halfband(dc, 22), (1000, -500))
     impulse = [(0, 0)] * 23
@@ -527,11 +530,11 @@ def selftest():
     impulse[22] = (2047, 0)
     check("half-band tap 0", halfband(impulse, 22), (-2, 0))
 
-    # canceller
+    # check the canceller
     sums = cancel((100, -50), [(100, -50)], [(16384, 0)])
     check("canceller output", tuple(sat(rnd(a, 17), 10) for a in sums), (38, -6))
 
-    # detector
+    # check the detector
     check("square of (100, 0)", square12((100, 0), 7), (78, 0))
     check("fourth power of (78, 0)", square12((78, 0), 8), (24, 0))
     check("square of (100, 100)", square12((100, 100), 7), (0, 156))
@@ -541,7 +544,7 @@ def selftest():
     check("normalized 1000 at E 10", normalize(1000, 10), 512000)
     check("normalized 1000 at E 2", normalize(1000, 2), (1 << 23) - 1)
 
-    # one cycle of detector and loop filter on a locked state
+    # clock the detector and the loop filter from a set state
     state = HfeModel(Config(loop_enable=True, kp=4, ki=8))
     state.z = ((0, 100), (0, 0))
     state.previous_z = ((100, 0), (0, 0))
@@ -557,7 +560,7 @@ def selftest():
     state.clock(0, False)
     check("loop c", state.c, 435200)
 
-    # pipeline depth from word to port
+    # check the depth from a word to the port
     words = [0] * 60
     words[30] = 127 << 8
     trace = HfeModel(Config(nco_freq=1 << 30)).run(words)
@@ -565,8 +568,8 @@ def selftest():
     check("first port cycle of word 30", changed[0] if changed else None, 40)
     check("port value of word 30", unpack_bb(int(trace["bb_x"][40])), [(0, 1), (0, -3)])
 
-    # loop latency at the ports
-    check("port loop latency", port_loop_latency(), 21)
+    # measure the loop latency at the ports
+    check("port loop latency", port_loop_latency(), LOOP_STAGES)
 
     if failures:
         print(f"selftest FAILED: {len(failures)} checks")

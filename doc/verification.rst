@@ -1,0 +1,148 @@
+Verification
+============
+
+``hfe`` is verified at its ports by one self-checking testbench, ``tb/hfe_tb.sv``, against the reference model of the model chapter. The model writes the stimulus and the expected port values into ``tests/cases``, and the bench drives the ADC bus, the AXI port, the clocks and the resets, and compares every valid baseband output with the expected one. The bench sees only the ports: it uses no hierarchical reference, no DPI and writes no file.
+
+Testbench
+---------
+
+The bench generates clk_core from ``+period_ns`` and clk_cfg from the same process, so that every clk_cfg rising edge falls on a clk_core rising edge. clk_adc has the same period and the phase that ``+adc_phase`` gives as a fraction of the period. Each ADC word is driven 0.2 ns after the clk_adc edge, inside the 60 to 380 ps window of the interface, and the bench counts the words it drives (the word index). clk_scan, scan_mode, scan_en and scan_in are held at 0, and every reset is held for at least 8 cycles of its clock.
+
+A monitor samples the baseband port in the middle of each clk_core cycle. Depending on the phase of the run, it requires bb_valid to be low, compares each valid output with a stream of expected values, or ignores the port. A second monitor checks the AXI protocol on every clk_cfg edge: BVALID, BRESP, RVALID, RRESP and RDATA hold until accepted, no response comes without a request, and no AW, W or AR is accepted while an earlier response is open. A read may be accepted beside a write that still waits for its other half, or that completes in the same cycle. While clk_cfg logic is in reset, every ready and response valid must be low.
+
+A run passes when its last line is ``BENCH PASS``. A failed check prints ``BENCH FAIL`` with the run, the reason and the core cycle, and a watchdog ends a run after 600,000 core cycles.
+
+Expected outputs
+----------------
+
+The bench cannot know the FIFO's latency, so it aligns the expected values with the port in one of two ways.
+
+In the stateless runs NCO_FREQ is 0x40000000, CANCEL_STEP is 0 and the loop is off. The phase phi then stays at 0, only table entry 0 is used, and each output depends only on the last ten FIFO words. After every gap in bb_valid the bench searches the expected values of the last 256 word indices for the first output, keeps every candidate that also matches the following outputs, and is aligned when a single candidate has matched three outputs. From then on each valid output must equal the expected value of the next word. A new alignment must lie after the last compared word, so no word is repeated, and after a FIFO restart it must begin with a word driven after the restart event, so no stale word is read. The stateless stimulus is cyclic (2,048 words). A second cyclic stimulus of 512 words is used with NCO_FREQ 0x18000000, which turns the NCO by 3/32 of a cycle per sample, and its expected values come in eight blocks, one for each phase of the NCO within its period of eight words.
+
+In the stream runs the loop and the canceller adapt, so each output depends on every word since the core reset. The bench first resets the core once in stateless operation and measures the delay from the release of rst_core_n to the first word that the FIFO delivers. It then writes the stream's settings while the core is in a second reset of the same length, releases it at the same point of the clk_adc cycle, and drives stream word 0 exactly at the word index that the FIFO will deliver first. The first valid output must then be the one of stream word 9, and every later output must follow without a gap. Reads of FREQ_CORR during a stream must return one of the model's values of c in the cycles around the read.
+
+Vectors
+-------
+
+``python3 tests/gen_cases.py`` writes every file in ``tests/cases`` in about 5 seconds, with the CANCEL_TAPS of ``rtl/hfe.sv`` and the register values recommended in the model chapter. Each file starts with a comment line that names the script, and the directory holds about 1.3 MB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Files
+     - Contents
+   * - ``table.hex``
+     - the 256 standard table words
+   * - ``stateless_words.hex``, ``stateless_expected.hex``
+     - 2,048 cyclic words at 0 dB and the port value for each word
+   * - ``phased_words.hex``, ``phased_expected.hex``
+     - 512 cyclic words at -1 dB and eight blocks of port values for NCO_FREQ 0x18000000
+   * - ``workload_*``
+     - 8,400 words at 0 dB with a 12 MHz offset ramping by 3.2 MHz, 8,000 expected outputs
+   * - ``stepped_if_low_*``
+     - 14,000 words at -3 dB, offset stepping from +8 to -12 MHz at word 3,000, 6,000 expected outputs
+   * - ``stepped_if_high_*``
+     - 7,000 words at +3 dB, offset stepping from -6 to +16 MHz at word 2,500, 5,000 expected outputs
+   * - ``latency0_*``, ``latency1_*``
+     - a tone at the NCO frequency (amplitude 120 and 115 codes) with a phase step of 1 rad at word 60, and the expected outputs with the loop on and off
+
+A stream has a words file, an expected file with ``{c, bb_y_data, bb_x_data}`` for each word, and a settings file with one value per line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Setting
+   * - 0, 1
+     - words in the stimulus, words with an expected output
+   * - 2 to 5
+     - NCO_FREQ, LOOP_GAIN, CANCEL_STEP, CONTROL
+   * - 6, 7
+     - the offset in NCO units that the loop must reach, and its tolerance (2 MHz)
+   * - 8
+     - the word of the IF or phase step
+   * - 9
+     - the loop latency that the model gives, or 0
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusargs
+     - What the run checks
+   * - ``+test=workload``
+     - The 256-entry table load, then the workload stream with the loop and the canceller on, every output and FREQ_CORR against the model, lock, and the throughput figure over the stream after its first 100 outputs. A cfg reset at the end must clear RUN and FREQ_CORR.
+   * - ``+test=stepped_if +level=low``
+     - The stepped IF stream at -3 dB with lock before and after the step. An ADC reset of 4,100 cycles follows, longer than the time constant of the power average, after which bb_valid returns and 20 reads of FREQ_CORR stay within 2 MHz of the locked value. The latency stream then gives the loop latency figure.
+   * - ``+test=stepped_if +level=high +adc_phase=0.81``
+     - The same at +3 dB, where the ADC clips, without the long ADC reset.
+   * - ``+test=tables``
+     - A readback of every entry of every lane, lane 2 loaded twice with different words, 64 back-to-back writes with 0 to 3 idle clk_cfg cycles between them while the datapath runs (no output may change, because only entry 0 is in use), and the wrap of TABLE_ADDR. With NCO_FREQ 0x18000000, writes and reads of the entries in use must leave every output exact outside a window from the access to 16 core cycles after its response.
+   * - ``+test=snapshot +adc_phase=0.12``
+     - A write without bit 0 starts nothing. Capture 1 with a readout attempt while it runs (SLVERR, read data 0, SNAP_ADDR unchanged), BUSY and FULL in SNAP_CONTROL and STATUS, and a readout of all 1,024 words, which must be consecutive ADC words starting at the start command. Capture 2 is started again while busy and must start at the second command. Capture 3 is broken by an ADC reset and must start with the first word after the restart. A readout across the wrap of SNAP_ADDR ends the run.
+   * - ``+test=axi``
+     - Reset values, unmapped addresses (SLVERR, read data 0, no effect), AW before, with and after W, B and R back-pressure with a request waiting behind them, a read served while a write waits for its data, a read and a write presented together, field widths, byte strobes on every read-write register, writes to the read-only registers, an empty lane mask, UNDERFLOW set by a clk_adc pause and cleared only by a write of 1 under a strobe, and during a core reset CORE_RESET, SLVERR for the core-side accesses and service of the plain registers.
+   * - ``+test=fifo_start``
+     - FIFO starts at clk_adc phases of 0, 1/4, 1/2 and 3/4 of a period, each with 300 consecutive valid cycles and no fault flag.
+   * - ``+test=fifo_fault +adc_phase=0.55``
+     - Six clk_adc pauses with the write pointer stopped after 3, 7, 9, 12, 14 and 5 words modulo 16, each setting UNDERFLOW with no stale word after the restart. A clk_adc period of 0.72 ns sets OVERFLOW, and one of 1.24 ns sets UNDERFLOW.
+   * - ``+test=reset_adc +adc_phase=0.93``
+     - Two ADC resets in mid-traffic, with a STATUS read and a register write in the first clk_cfg cycle after the reset, no fault flag and every valid output checked.
+   * - ``+test=reset_core``
+     - A core reset in mid-traffic with a TABLE_DATA read in the first clk_cfg cycle after it, a table read caught by a core reset (either served, or SLVERR with TABLE_ADDR unchanged), and core resets after an odd and an even number of table accesses, each followed by a readback around the last address and of entry 0 and by a check that no capture started.
+   * - ``+test=reset_cfg +adc_phase=0.64``
+     - A cfg reset in mid-traffic with the AXI port quiet during the reset, a read of NCO_FREQ in the first clk_cfg cycle after it (0), the reset values, bb_valid low until RUN is set again, and cfg resets after an odd and an even number of table accesses with a readback and a finished capture that keeps FULL.
+
+Running the bench
+-----------------
+
+Sign-off builds the bench with Verilator and runs every entry of the ``bench`` object of ``design.json``, with ``+period_ns=0.941`` added:
+
+.. code-block:: sh
+
+   python3 model/hfe_model.py --selftest
+   python3 tests/gen_cases.py
+   signoff run signoff/hfe.toml --only design,bench --out build/signoff/bench
+
+To run one case by hand, you build the bench with a simulation model of the kit's clock gate cell (the one below is enough) and run it from the root of the repository:
+
+.. code-block:: sh
+
+   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module hfe_tb \
+     -o hfe_tb tb/hfe_tb.sv icg_model.v $(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+     sim/fakeram7_256x32.v sim/fakeram_256x64.v
+   obj_dir/hfe_tb +test=fifo_fault +adc_phase=0.55 +period_ns=0.941
+
+.. code-block:: systemverilog
+
+   module ICGx2_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK);
+     reg enable_latch;
+     always_latch if (!CLK) enable_latch = ENA | SE;
+     assign GCLK = CLK & enable_latch;
+   endmodule
+
+Each run prints its progress: the alignments it finds, the restart delay, the stream start, the FREQ_CORR reads, and the counts of compared outputs.
+
+Results
+-------
+
+The results below are from sign-off's bench check on the RTL of this checkout, with the vectors of ``tests/gen_cases.py`` and CANCEL_TAPS 1.
+
+RESULTS_TABLE
+
+.. list-table:: Figures
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - output_samples_per_cycle
+     - 4.000
+     - ``+test=workload``
+   * - loop_latency_cycles
+     - 21 (the model's stage count)
+     - ``+test=stepped_if +level=low`` and ``+level=high``
+
+Sign-off's coverage check reaches 99.5% of the RTL's lines and 98.7% of its branches over these runs. The lines not reached are the saturation of the detector output, which no run drives, and the scan select of the clock multiplexer.
