@@ -21,6 +21,8 @@ In the stateless runs NCO_FREQ is 0x40000000, CANCEL_STEP is 0 and the loop is o
 
 In the stream runs the loop and the canceller adapt, so each output depends on every word since the core reset. The bench first resets the core once in stateless operation and measures the delay from the release of rst_core_n to the first word that the FIFO delivers. It then writes the stream's settings while the core is in a second reset of the same length, releases it at the same point of the clk_adc cycle, and drives stream word 0 exactly at the word index that the FIFO will deliver first. The first valid output must then be the one of stream word 9, and every later output must follow without a gap. Reads of FREQ_CORR during a stream must return one of the model's values of c in the cycles around the read.
 
+The loop latency is measured on a latency stream: a tone at the NCO frequency, the loop on with KP 0 and KI 31, and a phase step of 1 rad at the ADC input. t1 is the first cycle in which sample 0 of either polarization changes, because the detector takes sample o[2t] only, and t2 is the first cycle in which the port differs from the expected outputs of the same stream with the loop off. The bench prints t2 - t1 - 2 as loop_latency_cycles and requires the model's stage count, 21. The tone is near full scale and the step is large, so that the first changed sample already moves the detector, and ``tests/gen_cases.py`` checks this on the model before it writes the stream.
+
 Vectors
 -------
 
@@ -130,7 +132,59 @@ Results
 
 The results below are from sign-off's bench check on the RTL of this checkout, with the vectors of ``tests/gen_cases.py`` and CANCEL_TAPS 1.
 
-RESULTS_TABLE
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Outputs compared
+     - Simulated time (us)
+   * - ``test=workload``
+     - pass
+     - 8,080
+     - 13
+   * - ``test=stepped_if,level=low``
+     - pass
+     - 6,199
+     - 16
+   * - ``test=stepped_if,level=high,adc_phase=0.81``
+     - pass
+     - 5,199
+     - 10
+   * - ``test=tables``
+     - pass
+     - 29,831, and 768 inside access windows
+     - 33
+   * - ``test=snapshot,adc_phase=0.12``
+     - pass
+     - 52,026
+     - 49
+   * - ``test=axi``
+     - pass
+     - 905
+     - 2
+   * - ``test=fifo_start``
+     - pass
+     - 1,400
+     - 2
+   * - ``test=fifo_fault,adc_phase=0.55``
+     - pass
+     - 978
+     - 2
+   * - ``test=reset_adc,adc_phase=0.93``
+     - pass
+     - 182
+     - 0.3
+   * - ``test=reset_core``
+     - pass
+     - 1,595
+     - 2
+   * - ``test=reset_cfg,adc_phase=0.64``
+     - pass
+     - 2,572
+     - 4
+
+The eleven runs take about 9 seconds of RTL simulation together.
 
 .. list-table:: Figures
    :header-rows: 1
@@ -145,4 +199,4 @@ RESULTS_TABLE
      - 21 (the model's stage count)
      - ``+test=stepped_if +level=low`` and ``+level=high``
 
-Sign-off's coverage check reaches 99.5% of the RTL's lines and 98.7% of its branches over these runs. The lines not reached are the saturation of the detector output, which no run drives, and the scan select of the clock multiplexer.
+Sign-off's coverage check reaches 99.5% of the RTL's lines and 98.7% of its branches over these runs. The lines not reached are the saturation of the detector output, which no run drives, and the scan select of the clock multiplexer. The mutant check catches 29 of 30 mutants over all modules and 20 of 20 in control logic. The one survivor holds bit 1 of the AXI write address at 0, which no run can see, because the interface defines word addresses only. Every run also passes on the synthesized netlist from three random starts and from all ones.

@@ -864,10 +864,12 @@ module hfe_tb;
 
   // load the vectors of a stream
   task automatic load_stream(input string name);
-    stream_words = '{default: '1};
-    stream_expected = '{default: '1};
-    stream_open = '{default: '1};
-    stream_config = '{default: '1};
+    foreach (stream_words[index]) begin
+      stream_words[index] = '1;
+      stream_expected[index] = '1;
+      stream_open[index] = '1;
+    end
+    foreach (stream_config[index]) stream_config[index] = '1;
     $readmemh({"tests/cases/", name, "_config.hex"}, stream_config);
     if (stream_config[FIELD_LATENCY] === '1 || stream_config[FIELD_WORDS] > STREAM_WORDS ||
         stream_config[FIELD_COMPARE] > stream_config[FIELD_WORDS]) begin
@@ -1136,7 +1138,6 @@ module hfe_tb;
     source = SOURCE_PHASED;
     core_cycles(80);
     residues = PHASED_RESIDUES;
-    last_j = -1;
     search_mode(0);
     write_register(ADDR_CONTROL, RUN);
     wait_aligned(64, 2000);
@@ -1346,7 +1347,7 @@ module hfe_tb;
     logic [31:0] value;
     logic [1:0] resp;
     logic [1:0] write_resp;
-    logic [11:0] unmapped [5];
+    logic [11:0] unmapped [7];
     int read_done_cycle;
     power_on(0);
     expect_reset_values();
@@ -1357,7 +1358,7 @@ module hfe_tb;
     start_stateless();
 
     // access unmapped addresses
-    unmapped = '{12'h01C, 12'h02C, 12'h040, 12'h800, 12'hFFC};
+    unmapped = '{12'h01C, 12'h02C, 12'h040, 12'h800, 12'hFFC, 12'h00A, 12'h005};
     foreach (unmapped[index]) begin
       logic [11:0] address;
       address = unmapped[index];
@@ -1368,7 +1369,9 @@ module hfe_tb;
     end
     expect_register(ADDR_LOOP_GAIN, LOOP_GAIN_RESET);
     expect_register(ADDR_TABLE_ADDR, 32'h1);
-    note("unmapped addresses answer SLVERR");
+    expect_register(ADDR_NCO_FREQ, STATELESS_FREQ);
+    expect_register(ADDR_CONTROL, RUN);
+    note("unmapped and unaligned addresses answer SLVERR");
 
     // send address and data in every order
     axi_write_full(ADDR_LOOP_GAIN, 32'h0000_0102, 4'hF, 0, 3, -1, resp);
@@ -1845,11 +1848,13 @@ module hfe_tb;
     $display("[%s] clk_core %0.3f ns, clk_cfg %0.3f ns, clk_adc phase %0.2f", test, period_ns, 2.0 * period_ns,
              adc_phase);
 
-    standard_table = '{default: '1};
-    stateless_words = '{default: '1};
-    stateless_expected = '{default: '1};
-    phased_words = '{default: '1};
-    phased_expected = '{default: '1};
+    foreach (standard_table[index]) standard_table[index] = '1;
+    foreach (stateless_words[index]) begin
+      stateless_words[index] = '1;
+      stateless_expected[index] = '1;
+    end
+    foreach (phased_words[index]) phased_words[index] = '1;
+    foreach (phased_expected[index]) phased_expected[index] = '1;
     $readmemh("tests/cases/table.hex", standard_table);
     $readmemh("tests/cases/stateless_words.hex", stateless_words);
     $readmemh("tests/cases/stateless_expected.hex", stateless_expected);

@@ -24,6 +24,17 @@ CANCEL_TAPS is 1. The first synthesis of the complete RTL counted 104,172 logic 
 | Static IR drop per rail | at most 3% | open | |
 | Outline | 1.6:1 at 52% | 243.648 x 152.550 um die, 52.03% | run 006 |
 | Logic cells at first synthesis | about 50,000 (estimate) | 104,172 at CANCEL_TAPS = 1 | run 003 |
+| Mutants caught by the bench | 26 of 30 and 14 of 20 | passed with no survivor (one earlier survivor answered with a test of unaligned addresses) | sign-off mutants check |
+
+## Open items
+
+- The routed design, the clock trees, the GDS and the hand-off views do not exist yet, so the whole sign-off run has not been made and every layout, timing and deck check is open. A clock tree trial (run 007) reached -1.6 ps of setup after repair, with hold still -68.6 ps on the ADC capture registers.
+- The placer does not keep polarization X in the north half and Y in the south half, as the floorplan plans: the two chains cross (run 006). The macros, pins and bands are as planned.
+- 23 endpoints still fail setup after placement, by up to 32.8 ps, in the detector's fourth-power, shift and cross-product stages and in one mixer product (run 006).
+- The placement check of CI accepts two kinds of check_setup items by name: the asynchronous reset ports, which the SDC bounds by set_max_delay to their synchronizers, and clk_scan, which case analysis keeps out of func mode. Any other item fails it.
+- The FIFO's overflow toggle has no reset, because a write-side reset must not look like a fault. It is unknown in a four-state simulation until the first overflow, and STATUS.OVERFLOW stays 0 there.
+- The rule that a new FIFO fault wins over a write of 1 to its STATUS bit in the same cycle is implemented but has no directed test, because the bench cannot place a fault on a given clk_cfg cycle.
+- The cell counts of the plan were estimates and are far off: the detector and the decimators hold two to three times the estimated cells. No size parameter value reaches 50,000.
 
 ## Using the repository
 
