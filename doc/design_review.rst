@@ -30,7 +30,7 @@ The plan was reviewed before design work by readers who had only the requirement
    * - 4
      - The raw detector output Im(z[t] conj(z[t-1])) with z = y^4 grows with the eighth power of the level, so a loop tuned at one level oscillates 1 dB above it.
      - serious
-     - The detector scales its output by the inverse of a slowly averaged power, held as an exponent and a 3-bit mantissa. The normalization takes two cycles, and the loop latency is 20 of 22.
+     - The detector scales its output by the inverse of a slowly averaged power, held as an exponent and a 3-bit mantissa. The normalization takes two cycles, and the loop latency is 21 of 22.
      - model loop study at -6, -3, 0, +1, +3 dB and one polarization, bench run stepped_if at two input levels
    * - 5
      - Reserved M7 tracks drawn as obstructions in the abstract tell the top's router they are taken, and M8 via stacks with M7 pads land in the bands when the straps do not follow the band period.

@@ -155,6 +155,31 @@ Registers are 32 bits wide at word addresses. Fields not listed read as 0 and ig
 
 Bits 31:0 of a snapshot word are adc_x_data and bits 63:32 adc_y_data of one clk_adc cycle, as the FIFO delivers them. Words are stored in order of arrival, starting at word 0.
 
+Timing of host accesses
+-----------------------
+
+The table below counts from the clk_cfg edge H that completes an access's handshake (for a write, the later of AW and W). The core cycles are clk_core cycles, two to a clk_cfg cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Time after H
+   * - request in clk_core (cycle u)
+     - 4 core cycles
+   * - lane address register holds the host address, bank access at its end
+     - u+1 (5 core cycles)
+   * - table word read out for the host, lane cosine and sine held
+     - u+2 (6 core cycles)
+   * - BVALID or RVALID for a plain register, SNAP_DATA_HI or an immediate SLVERR
+     - 2 clk_cfg cycles
+   * - BVALID for a SNAP_CONTROL start, RVALID for SNAP_DATA_LO
+     - 5 clk_cfg cycles
+   * - BVALID or RVALID for TABLE_DATA
+     - 6 clk_cfg cycles
+
+A table access while the datapath runs changes only the baseband samples from the access until 16 core cycles after its response, with CANCEL_STEP at 0 and the loop disabled.
+
 Resets
 ------
 

@@ -53,7 +53,7 @@ Readings of the specification
 
 Where the specification leaves a choice, the model takes the following one, and the RTL matches it.
 
-- The canceller's phase bit is a register that is cleared in the cycle after an output flag was low, so it is low in the first valid output cycle and the first update uses the second and first valid cycles.
+- The canceller's phase bit is a register that is cleared in the cycle after an output flag was low. It is therefore low in the first valid output cycle, and the first update is formed in the second one from the samples of both.
 - The power average A is updated in every cycle in which pw belongs to valid samples. The validity of the previous cycle, which the detector output needs, does not enter.
 - The proportional term P is kept at full width (u >> KP), and only the sum P + I is saturated to 32 bits.
 - When E is below 3, the mantissa m is taken from A shifted left, so the missing bits are zeros.

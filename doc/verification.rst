@@ -77,7 +77,7 @@ Runs
    * - ``+test=workload``
      - The 256-entry table load, then the workload stream with the loop and the canceller on, every output and FREQ_CORR against the model, lock, and the throughput figure over the stream after its first 100 outputs. A cfg reset at the end must clear RUN and FREQ_CORR.
    * - ``+test=stepped_if +level=low``
-     - The stepped IF stream at -3 dB with lock before and after the step. An ADC reset of 4,100 cycles follows, longer than the time constant of the power average, after which bb_valid returns and 20 reads of FREQ_CORR stay within 2 MHz of the locked value. The latency stream then gives the loop latency figure.
+     - The stepped IF stream at -3 dB, with every output and FREQ_CORR against the model and lock at the end. An ADC reset of 4,100 cycles follows, longer than the time constant of the power average, after which bb_valid returns and 20 reads of FREQ_CORR stay within 2 MHz of the locked value. The latency stream then gives the loop latency figure.
    * - ``+test=stepped_if +level=high +adc_phase=0.81``
      - The same at +3 dB, where the ADC clips, without the long ADC reset.
    * - ``+test=tables``
@@ -85,7 +85,7 @@ Runs
    * - ``+test=snapshot +adc_phase=0.12``
      - A write without bit 0 starts nothing. Capture 1 with a readout attempt while it runs (SLVERR, read data 0, SNAP_ADDR unchanged), BUSY and FULL in SNAP_CONTROL and STATUS, and a readout of all 1,024 words, which must be consecutive ADC words starting at the start command. Capture 2 is started again while busy and must start at the second command. Capture 3 is broken by an ADC reset and must start with the first word after the restart. A readout across the wrap of SNAP_ADDR ends the run.
    * - ``+test=axi``
-     - Reset values, unmapped addresses (SLVERR, read data 0, no effect), AW before, with and after W, B and R back-pressure with a request waiting behind them, a read served while a write waits for its data, a read and a write presented together, field widths, byte strobes on every read-write register, writes to the read-only registers, an empty lane mask, UNDERFLOW set by a clk_adc pause and cleared only by a write of 1 under a strobe, and during a core reset CORE_RESET, SLVERR for the core-side accesses and service of the plain registers.
+     - Reset values, unmapped and unaligned addresses (SLVERR, read data 0, no effect), AW before, with and after W, B and R back-pressure with a request waiting behind them, a read served while a write waits for its data, a read and a write presented together, field widths, byte strobes on every read-write register, writes to the read-only registers, an empty lane mask, UNDERFLOW set by a clk_adc pause and cleared only by a write of 1 under a strobe, and during a core reset CORE_RESET, SLVERR for the core-side accesses and service of the plain registers.
    * - ``+test=fifo_start``
      - FIFO starts at clk_adc phases of 0, 1/4, 1/2 and 3/4 of a period, each with 300 consecutive valid cycles and no fault flag.
    * - ``+test=fifo_fault +adc_phase=0.55``
@@ -100,7 +100,7 @@ Runs
 Running the bench
 -----------------
 
-Sign-off builds the bench with Verilator and runs every entry of the ``bench`` object of ``design.json``, with ``+period_ns=0.941`` added:
+You check the model, regenerate the vectors and run the bench through sign-off, which builds it with Verilator and runs every entry of the ``bench`` object of ``design.json`` with ``+period_ns=0.941`` added:
 
 .. code-block:: sh
 
@@ -108,22 +108,13 @@ Sign-off builds the bench with Verilator and runs every entry of the ``bench`` o
    python3 tests/gen_cases.py
    signoff run signoff/hfe.toml --only design,bench --out build/signoff/bench
 
-To run one case by hand, you build the bench with a simulation model of the kit's clock gate cell (the one below is enough) and run it from the root of the repository:
+To run one case by hand, you build the bench with the project's simulation models in ``sim/`` (the two memories and the kit's clock gate cell) and run it from the root of the repository:
 
 .. code-block:: sh
 
-   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module hfe_tb \
-     -o hfe_tb tb/hfe_tb.sv icg_model.v $(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-     sim/fakeram7_256x32.v sim/fakeram_256x64.v
-   obj_dir/hfe_tb +test=fifo_fault +adc_phase=0.55 +period_ns=0.941
-
-.. code-block:: systemverilog
-
-   module ICGx2_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK);
-     reg enable_latch;
-     always_latch if (!CLK) enable_latch = ENA | SE;
-     assign GCLK = CLK & enable_latch;
-   endmodule
+   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module hfe_tb \
+     --Mdir build/bench -o hfe_tb tb/hfe_tb.sv sim/*.v $(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+   build/bench/hfe_tb +test=fifo_fault +adc_phase=0.55 +period_ns=0.941
 
 Each run prints its progress: the alignments it finds, the restart delay, the stream start, the FREQ_CORR reads, and the counts of compared outputs.
 
@@ -199,4 +190,4 @@ The eleven runs take about 9 seconds of RTL simulation together.
      - 21 (the model's stage count)
      - ``+test=stepped_if +level=low`` and ``+level=high``
 
-Sign-off's coverage check reaches 99.5% of the RTL's lines and 98.7% of its branches over these runs. The lines not reached are the saturation of the detector output, which no run drives, and the scan select of the clock multiplexer. The mutant check catches 29 of 30 mutants over all modules and 20 of 20 in control logic. The one survivor holds bit 1 of the AXI write address at 0, which no run can see, because the interface defines word addresses only. Every run also passes on the synthesized netlist from three random starts and from all ones.
+Sign-off's coverage check reaches 99.5% of the RTL's lines and 98.7% of its branches over these runs. The lines not reached are the saturation of the detector output, which no run drives, and the scan select of the clock multiplexer. The mutant check catches 30 of 30 mutants over all modules and 20 of 20 in control logic. A mutant that holds bit 1 of the AXI write address at 0 is seen only through the unaligned addresses of the axi run, which must answer SLVERR and change no register. Every run also passes on the synthesized netlist from three random starts and from all ones.

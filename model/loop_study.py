@@ -12,11 +12,11 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import hfe_model as model
-import hfe_signal as signal
+import hfe_signal
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
-RECOMMENDED = {"nco_freq": signal.nco_word(signal.NOMINAL_IF_HZ), "kp": 14, "ki": 14, "step": 2}
+RECOMMENDED = {"nco_freq": hfe_signal.nco_word(hfe_signal.NOMINAL_IF_HZ), "kp": 14, "ki": 14, "step": 2}
 
 STEP_WORD = 8000
 WORDS = 12000
@@ -46,16 +46,16 @@ def design_taps():
 
 
 def hertz(nco_units):
-    return nco_units / 2.0**32 * signal.SAMPLE_RATE_HZ
+    return nco_units / 2.0**32 * hfe_signal.SAMPLE_RATE_HZ
 
 
 def step_case(arguments):
     label, level_db, x_share, kp, ki, detector = arguments
-    stimulus = signal.Stimulus(words=WORDS, level_db=level_db, x_share=x_share,
-                               if_steps=[(STEP_WORD, STEP_HZ)], seed=5)
+    stimulus = hfe_signal.Stimulus(words=WORDS, level_db=level_db, x_share=x_share,
+                                   if_steps=[(STEP_WORD, STEP_HZ)], seed=5)
     config = model.Config(nco_freq=RECOMMENDED["nco_freq"], loop_enable=True, kp=kp, ki=ki,
                           cancel_taps=design_taps(), detector=detector)
-    trace = model.HfeModel(config).run(signal.generate(stimulus))
+    trace = model.HfeModel(config).run(hfe_signal.generate(stimulus))
 
     # measure the residual error and the jitter at the end
     c = hertz(trace["c"].astype(float))
@@ -84,9 +84,9 @@ def image_level_db(bb):
 
 
 def canceller_case(step):
-    stimulus = signal.Stimulus(words=CANCEL_WORDS, seed=7)
+    stimulus = hfe_signal.Stimulus(words=CANCEL_WORDS, seed=7)
     config = model.Config(nco_freq=RECOMMENDED["nco_freq"], step=step, cancel_taps=design_taps())
-    trace = model.HfeModel(config).run(signal.generate(stimulus))
+    trace = model.HfeModel(config).run(hfe_signal.generate(stimulus))
     bb = trace["bb_x"][trace["bb_valid"]]
     return step, image_level_db(bb[:CANCEL_WINDOW]), image_level_db(bb[-CANCEL_WINDOW:])
 
@@ -147,7 +147,7 @@ def main():
             print()
 
     print("recommended registers")
-    print(f"NCO_FREQ     0x{RECOMMENDED['nco_freq']:08X}  ({signal.NOMINAL_IF_HZ / 1e9:.4f} GHz IF)")
+    print(f"NCO_FREQ     0x{RECOMMENDED['nco_freq']:08X}  ({hfe_signal.NOMINAL_IF_HZ / 1e9:.4f} GHz IF)")
     print(f"LOOP_GAIN    0x{(ki << 8) | kp:08X}  (KP {kp}, KI {ki})")
     print(f"CANCEL_STEP  0x{RECOMMENDED['step']:08X}")
 

@@ -596,7 +596,6 @@ module hfe_tb;
         waited++;
         if (waited > AXI_TIMEOUT) fail($sformatf("no write response for address %h", addr));
       end
-      while (s_axi_bvalid === 1'b1 && !s_axi_bready) @(posedge clk_cfg);
     end else begin
       do begin
         @(posedge clk_cfg);
@@ -682,8 +681,7 @@ module hfe_tb;
     end
   endtask
 
-  // access the tables through the indirect registers
-  // find the lane that a read returns
+  // find the lane that a table read returns
   function automatic int lowest_lane(input logic [3:0] lanes);
     for (int lane = 0; lane < 4; lane++) begin
       if (lanes[lane]) return lane;
@@ -691,6 +689,7 @@ module hfe_tb;
     return -1;
   endfunction
 
+  // point the table registers at an entry
   task automatic set_table(input logic [3:0] lanes, input int address);
     write_register(ADDR_TABLE_LANES, {28'h0, lanes});
     write_register(ADDR_TABLE_ADDR, address);
@@ -701,9 +700,7 @@ module hfe_tb;
   // write or check one entry, masking the output window in the phased stream
   task automatic table_write(input logic [31:0] data, input int gap = 0);
     logic [1:0] resp;
-    int mask_start;
     if (gap > 0) cfg_cycles(gap);
-    mask_start = core_cycle;
     if (residues > 1) mask_open = 1'b1;
     axi_write_full(ADDR_TABLE_DATA, data, 4'hF, 0, 0, -1, resp);
     if (residues > 1) begin
@@ -739,6 +736,7 @@ module hfe_tb;
     table_accesses = table_accesses + 1;
   endtask
 
+  // load the standard table into every lane
   task automatic load_table(input int entries);
     set_table(4'hF, 0);
     for (int entry = 0; entry < entries; entry++) begin
@@ -799,6 +797,17 @@ module hfe_tb;
     fresh_floor = floor;
     alignment_mark = alignments;
     check_mode = CHECK_SEARCH;
+  endtask
+
+  // set RUN, keeping bb_valid low until the write's data is accepted
+  task automatic set_run(input int floor);
+    fork
+      write_register(ADDR_CONTROL, RUN);
+      begin
+        do @(posedge clk_cfg); while (!(s_axi_wvalid && s_axi_wready === 1'b1));
+        search_mode(floor);
+      end
+    join
   endtask
 
   // bring cfg and core out of reset and load the table
@@ -1138,8 +1147,7 @@ module hfe_tb;
     source = SOURCE_PHASED;
     core_cycles(80);
     residues = PHASED_RESIDUES;
-    search_mode(0);
-    write_register(ADDR_CONTROL, RUN);
+    set_run(0);
     wait_aligned(64, 2000);
 
     // take the lane ports of used entries
@@ -1314,8 +1322,7 @@ module hfe_tb;
     rst_adc_n = 1'b1;
     core_cycles(60);
     last_j = -1;
-    search_mode(reset_index + FIRST_OUTPUT);
-    write_register(ADDR_CONTROL, RUN);
+    set_run(reset_index + FIRST_OUTPUT);
     wait_aligned(64, 2000);
   endtask
 
@@ -1363,7 +1370,9 @@ module hfe_tb;
       logic [11:0] address;
       address = unmapped[index];
       axi_read_full(address, -1, value, resp);
-      if (resp !== SLVERR || value !== 32'h0) fail($sformatf("read of unmapped %h answered %b %h", address, resp, value));
+      if (resp !== SLVERR || value !== 32'h0) begin
+        fail($sformatf("read of unmapped %h answered %b %h", address, resp, value));
+      end
       axi_write_full(address, 32'hFFFF_FFFF, 4'hF, 0, 0, -1, resp);
       if (resp !== SLVERR) fail($sformatf("write of unmapped %h answered %b", address, resp));
     end
@@ -1417,7 +1426,9 @@ module hfe_tb;
         read_done_cycle = response_cycle;
       end
     join
-    if (value !== 32'h2AA || resp !== OKAY) fail($sformatf("a read beside a waiting write returned %b %h", resp, value));
+    if (value !== 32'h2AA || resp !== OKAY) begin
+      fail($sformatf("a read beside a waiting write returned %b %h", resp, value));
+    end
     if (read_done_cycle >= write_handshake_cycle) fail("a read waited for the data of an earlier write address");
     expect_register(ADDR_SNAP_ADDR, 32'h123);
 
@@ -1698,8 +1709,7 @@ module hfe_tb;
       cfg_cycles(4);
       write_register(ADDR_NCO_FREQ, STATELESS_FREQ);
       core_cycles(100);
-      search_mode(0);
-      write_register(ADDR_CONTROL, RUN);
+      set_run(0);
     end
     wait_aligned(32, 2000);
 
@@ -1813,8 +1823,7 @@ module hfe_tb;
     core_cycles(200);
     write_register(ADDR_NCO_FREQ, STATELESS_FREQ);
     core_cycles(100);
-    search_mode(0);
-    write_register(ADDR_CONTROL, RUN);
+    set_run(0);
     wait_aligned(32, 2000);
     note($sformatf("cfg reset: bb_valid low until RUN, then word %0d onwards matched", first_word));
 

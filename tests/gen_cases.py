@@ -12,7 +12,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import hfe_model as model
-import hfe_signal as signal
+import hfe_signal
 from loop_study import RECOMMENDED, design_taps
 
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -82,17 +82,17 @@ def cyclic_expected(arguments):
 
 def stream_case(arguments):
     name, stimulus, compare, config, target_hz, event_word = arguments
-    words = signal.generate(stimulus)
+    words = hfe_signal.generate(stimulus)
     outputs = run_stream(config, words, compare)
     c = np.array([value for _, value in outputs[FIRST:]], dtype=float)
-    settled_hz = c[-500:].mean() / 2.0**32 * signal.SAMPLE_RATE_HZ
+    settled_hz = c[-500:].mean() / 2.0**32 * hfe_signal.SAMPLE_RATE_HZ
     print(f"{name}: {len(words)} words, {compare} compared, final correction "
           f"{settled_hz / 1e6:.2f} MHz for an offset of {target_hz / 1e6:.2f} MHz", flush=True)
     if abs(settled_hz - target_hz) > TOLERANCE_HZ:
         raise RuntimeError(f"{name}: the model does not lock")
     settings = [len(words), compare, config.nco_freq, loop_gain(config.kp, config.ki), config.step,
                 CONTROL_RUN | (CONTROL_LOOP if config.loop_enable else 0),
-                signal.offset_word(target_hz), signal.offset_word(TOLERANCE_HZ), event_word, 0]
+                hfe_signal.offset_word(target_hz), hfe_signal.offset_word(TOLERANCE_HZ), event_word, 0]
     return name, words, outputs, settings
 
 
@@ -136,26 +136,26 @@ def main():
     recommended = model.Config(nco_freq=RECOMMENDED["nco_freq"], loop_enable=True, kp=RECOMMENDED["kp"],
                                ki=RECOMMENDED["ki"], step=RECOMMENDED["step"], cancel_taps=taps)
     streams = [
-        ("workload", signal.Stimulus(words=8400, if_offset_hz=12e6, if_ramp_hz_per_word=400.0, seed=21),
+        ("workload", hfe_signal.Stimulus(words=8400, if_offset_hz=12e6, if_ramp_hz_per_word=400.0, seed=21),
          8000, recommended, 12e6 + 400.0 * 8000, 0),
-        ("stepped_if_low", signal.Stimulus(words=14000, level_db=-3.0, if_offset_hz=8e6,
-                                     if_steps=[(3000, -20e6)], seed=22),
+        ("stepped_if_low", hfe_signal.Stimulus(words=14000, level_db=-3.0, if_offset_hz=8e6,
+                                               if_steps=[(3000, -20e6)], seed=22),
          6000, recommended, -12e6, 3000),
-        ("stepped_if_high", signal.Stimulus(words=7000, level_db=3.0, if_offset_hz=-6e6,
-                                      if_steps=[(2500, 22e6)], seed=23),
+        ("stepped_if_high", hfe_signal.Stimulus(words=7000, level_db=3.0, if_offset_hz=-6e6,
+                                                if_steps=[(2500, 22e6)], seed=23),
          5000, recommended, 16e6, 2500),
     ]
 
     with Pool(max(1, min(4, arguments.jobs))) as pool:
         # expect the stateless stream with NCO_FREQ 2**30
-        words = [int(w) for w in signal.generate(signal.Stimulus(words=STATELESS_WORDS,
-                                                                 if_offset_hz=5e6, seed=31))]
+        stateless_stimulus = hfe_signal.Stimulus(words=STATELESS_WORDS, if_offset_hz=5e6, seed=31)
+        words = [int(w) for w in hfe_signal.generate(stateless_stimulus)]
         stateless = model.Config(nco_freq=1 << 30, cancel_taps=taps)
         pending_stateless = pool.apply_async(cyclic_expected, ((stateless, words, 0),))
 
         # expect the phased stream, one block for each residue of the phase period
-        phased_words = [int(w) for w in signal.generate(signal.Stimulus(words=PHASED_WORDS,
-                                                                        level_db=-1.0, seed=32))]
+        phased_stimulus = hfe_signal.Stimulus(words=PHASED_WORDS, level_db=-1.0, seed=32)
+        phased_words = [int(w) for w in hfe_signal.generate(phased_stimulus)]
         phased = model.Config(nco_freq=PHASED_FREQ, cancel_taps=taps)
         pending_phased = pool.map_async(cyclic_expected,
                                         [(phased, phased_words, start) for start in range(PHASED_RESIDUES)])
