@@ -45,9 +45,9 @@ SYNTH_INPUTS        := constraints/func.sdc flow/scan_swap.tcl
 FLOORPLAN_INPUTS    := flow/floorplan.py flow/macro_place.tcl flow/io_pins.tcl flow/m7_bands.tcl flow/pdn.tcl
 GLOBAL_PLACE_INPUTS := flow/scan_stitch.tcl
 PLACE_INPUTS        :=
-CTS_INPUTS          := flow/post_cts.tcl
+CTS_INPUTS          := flow/pre_cts.tcl flow/post_cts.tcl
 ROUTE_INPUTS        :=
-FINAL_INPUTS        :=
+FINAL_INPUTS        := flow/pre_final.tcl
 
 # Stage stamps are named by a hash of the input contents and the previous stage's hash,
 # because file dates change every time the checkout is laid out again. Each stage hashes
@@ -63,15 +63,15 @@ SYNTH_HASH        := $(call stage_hash,$(YOSYS_HASH),true,$(SYNTH_INPUTS))
 FLOORPLAN_HASH    := $(call stage_hash,$(SYNTH_HASH),$(call section,Floorplan,Placement),$(FLOORPLAN_INPUTS))
 GLOBAL_PLACE_HASH := $(call stage_hash,$(FLOORPLAN_HASH),$(call section,Placement,Clock tree),$(GLOBAL_PLACE_INPUTS))
 PLACE_HASH        := $(call stage_hash,$(GLOBAL_PLACE_HASH),true,$(PLACE_INPUTS))
-CTS_HASH          := $(call stage_hash,$(PLACE_HASH),$(call section,Clock tree,),$(CTS_INPUTS))
-ROUTE_HASH        := $(call stage_hash,$(CTS_HASH),true,$(ROUTE_INPUTS))
-FINAL_HASH        := $(call stage_hash,$(ROUTE_HASH),true,$(FINAL_INPUTS))
+CTS_HASH          := $(call stage_hash,$(PLACE_HASH),$(call section,Clock tree,Routing),$(CTS_INPUTS))
+ROUTE_HASH        := $(call stage_hash,$(CTS_HASH),$(call section,Routing,Final),$(ROUTE_INPUTS))
+FINAL_HASH        := $(call stage_hash,$(ROUTE_HASH),$(call section,Final,),$(FINAL_INPUTS))
 
 check_inputs = missing="$(filter-out $(wildcard $(1)),$(1))"; \
 	if [ -n "$$missing" ]; then echo "Missing flow inputs: $$missing"; exit 1; fi
 forget = rm -f $(foreach stage,$(1),$(STAMPS)/$(stage)-*)
 
-.PHONY: synth floorplan global_place place cts route final gds ci-flow ci xcheck reports clean
+.PHONY: synth floorplan global_place place cts route final gds signoff own-checks ci-flow ci xcheck reports clean
 
 synth: $(STAMPS)/synth-$(SYNTH_HASH)
 floorplan: $(STAMPS)/floorplan-$(FLOORPLAN_HASH)
@@ -150,6 +150,17 @@ $(STAMPS)/final-$(FINAL_HASH): | $(STAMPS)/route-$(ROUTE_HASH)
 	touch $@
 
 gds: final
+
+# Whole sign-off run and the project's own checks on the routed design. Both run, and
+# either one failing fails the target.
+signoff: final
+	mkdir -p build/signoff; status=0; \
+	signoff run signoff/hfe.toml | tee build/signoff/hfe.txt || status=1; \
+	bash scripts/own_checks.sh || status=1; \
+	exit $$status
+
+own-checks:
+	bash scripts/own_checks.sh
 
 # CI: the flow through global placement, then the placement checks
 ci-flow: global_place

@@ -62,6 +62,27 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/flow/scan_stitch.tcl
 export PLACE_DENSITY = 0.60
 
 # Clock tree
+# BUFx12 in LVT gives the trees their buffers. Clusters of up to 30 sinks
+# within 60 um and repeaters 80 um apart took the mean clk_core insertion at SS
+# from 363 to 330 ps in trials on the placed design. flow/pre_cts.tcl sets the
+# clock wire estimate and takes the SRAM clock pins off, and flow/post_cts.tcl
+# hangs them on the register tree and balances clk_cfg to clk_core.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE       = 30
+export CTS_CLUSTER_DIAMETER   = 60
+export CTS_BUF_DISTANCE       = 80
+export PRE_CTS_TCL            = $(FLOW_ROOT)/flow/pre_cts.tcl
+export SETUP_SLACK_MARGIN     = 10
+
 # Timing is repaired in POST_CTS_TCL, after the SDC has been read again against the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_ROOT)/flow/post_cts.tcl
+
+# Routing
+# Clock nets route on M4 to M7 and signals on M2 to M7 (the platform's
+# fastroute.tcl), with the M7 bands blocked since the floorplan.
+
+# Final
+# The platform gives M8 and M9 no resistance, which stops the drop analysis of
+# the final report, so flow/pre_final.tcl sets them.
+export PRE_FINAL_REPORT_TCL = $(FLOW_ROOT)/flow/pre_final.tcl

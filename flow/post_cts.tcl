@@ -1,10 +1,261 @@
-# Timing repair after the clock tree
+# Clock tree completion and timing repair
 
-# Read the constraints again so that port delays count from the built tree
+set block [ord::get_db_block]
+
+# Read the constraints against the built tree
+# The port budgets count from the mean clock arrival, so the SDC is read again
+# once the tree exists. scan_en is then left free, so that the shift paths
+# between neighbouring scan flops get hold repair too. Sign-off's shift mode
+# holds it at 1 and func mode at 0.
 set ::clock_tree_built 1
 read_sdc $::env(HFE_FUNC_SDC)
+unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+
+# Mean register clock arrival of a clock, in ps
+proc mean_register_arrival { clock } {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set total [expr { $total + [get_property $pin arrival_max_rise] }]
+    incr count
+  }
+  return [expr { $total / $count }]
+}
+
+# Find the net above a clock buffer chain
+proc clock_root_net { net } {
+  while { 1 } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      return $net
+    }
+    set inst [$driver getInst]
+    if { ![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]] } {
+      return $net
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# Hang the SRAM clock pins on the register tree
+# An SRAM clock pin loads as much as 50 flops, so each gets a buffer of its
+# own. The buffer is tried beside every buffer of its tree within 60 um, on
+# that buffer's input and output nets, and stays where the pin comes nearest
+# 15 ps ahead of the register mean. The new buffer drives the long wire, so the
+# tapped net sees only its input.
+set leaves {}
+foreach inst [$block getInsts] {
+  if { [string match clkbuf_* [$inst getName]] } {
+    lappend leaves $inst
+  }
+}
+set target [expr { [mean_register_arrival clk_core] - 15.0 }]
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set index 0
+foreach entry $::hfe_sram_clocks {
+  lassign $entry name root_name
+  set sram [$block findInst $name]
+  set clock_pin [$sram findITerm clk]
+  set pin_box [$clock_pin getBBox]
+  set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+  set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+
+  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
+  set buffer_net [odb::dbNet_create $block sram_clock_$index]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm Y] connect $buffer_net
+  $clock_pin connect $buffer_net
+  $buffer setPlacementStatus PLACED
+  incr index
+
+  set best ""
+  set best_error 0
+  set buffer_input [$buffer findITerm A]
+  foreach leaf $leaves {
+    set leaf_box [$leaf getBBox]
+    set distance [expr { (abs([$leaf_box xMin] - $pin_x) + abs([$leaf_box yMin] - $pin_y)) / 1000.0 }]
+    if { $distance > 60.0 || [[clock_root_net [[$leaf findITerm A] getNet]] getName] ne $root_name } {
+      continue
+    }
+    $buffer setLocation [$leaf_box xMax] [$leaf_box yMin]
+    foreach pin {A Y} {
+      set net [[$leaf findITerm $pin] getNet]
+      $buffer_input disconnect
+      $buffer_input connect $net
+      set error [expr { abs([get_property [get_pins $name/clk] arrival_max_rise] - $target) }]
+      if { $best eq "" || $error < $best_error } {
+        set best [list $net [$leaf_box xMax] [$leaf_box yMin]]
+        set best_error $error
+      }
+    }
+  }
+  if { $best eq "" } {
+    utl::error FLW 931 "No clock buffer of $root_name within 60 um of SRAM $name."
+  }
+  lassign $best net x y
+  $buffer_input disconnect
+  $buffer_input connect $net
+  $buffer setLocation $x $y
+  puts "post_cts: $name clock buffered from [$net getName]"
+}
+estimate_parasitics -placement
+
+# Report the SRAM clock offsets
+set core_mean [mean_register_arrival clk_core]
+foreach entry $::hfe_sram_clocks {
+  set name [lindex $entry 0]
+  set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+  puts [format "post_cts: %s clock %.1f ps against the register mean %.1f ps" $name \
+    [expr { $arrival - $core_mean }] $core_mean]
+}
+
+# Balance clk_cfg to clk_core
+# Paths between the two domains are timed as synchronous, so the earlier tree
+# gets buffers at its root until the mean arrivals lie within 15 ps.
+set roots [dict create clk_core core_clock clk_cfg cfg_clock]
+for { set step 0 } { $step < 16 } { incr step } {
+  set gap [expr { [mean_register_arrival clk_core] - [mean_register_arrival clk_cfg] }]
+  puts [format "post_cts: clk_core mean arrival minus clk_cfg %.1f ps" $gap]
+  if { abs($gap) < 15.0 } {
+    break
+  }
+  set early [expr { $gap > 0 ? "clk_cfg" : "clk_core" }]
+  set root_net [$block findNet [dict get $roots $early]]
+  set driver [[$root_net getFirstOutput] getInst]
+  set location [[$driver getBBox] xMin]
+  lappend location [[$driver getBBox] yMin]
+  set location [lmap value $location { expr { $value / 1000.0 } }]
+  insert_buffer -net [get_nets [dict get $roots $early]] -buffer_cell BUFx4f_ASAP7_75t_L \
+    -location $location -buffer_name ${early}_balance_$step -net_name ${early}_balance_$step
+  estimate_parasitics -placement
+}
+
+# Find the scan input load of a net, through buffers
+proc scan_load { net } {
+  set found {}
+  set queue [list $net]
+  while { [llength $queue] > 0 } {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if { [$iterm getIoType] ne "INPUT" } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if { ([string match SDFH* $master] && $pin eq "SI") || ([string match DLLx1* $master] && $pin eq "D") } {
+        lappend found $iterm
+      } elseif { [regexp {^(BUF|HB)} $master] } {
+        lappend queue [[$inst findITerm Y] getNet]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if { [string match scan_out* [$bterm getName]] } {
+        lappend found $bterm
+      }
+    }
+  }
+  return $found
+}
+
+# Reorder the scan chains by clock leaf
+# Within each domain segment of a chain, the flops of one leaf net follow each
+# other, so that most shift paths see no skew. The first and last flop of a
+# segment keep their places, so the lockup latches and ports are untouched.
+set rewired 0
+for { set chain 0 } { $chain < 8 } { incr chain } {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set segments {}
+  set segment {}
+  while { 1 } {
+    set loads [scan_load $net]
+    if { [llength $loads] != 1 } {
+      utl::error FLW 932 "Chain $chain: [llength $loads] scan loads on [$net getName]."
+    }
+    set load [lindex $loads 0]
+    if { [string match scan_out* [$load getName]] } {
+      break
+    }
+    set inst [$load getInst]
+    if { [string match DLLx1* [[$inst getMaster] getName]] } {
+      lappend segments $segment
+      set segment {}
+      set net [[$inst findITerm Q] getNet]
+    } else {
+      lappend segment $inst
+      set net [[$inst findITerm QN] getNet]
+    }
+  }
+  lappend segments $segment
+
+  foreach segment $segments {
+    if { [llength $segment] < 4 } {
+      continue
+    }
+    set inner [lrange $segment 1 end-1]
+    set groups [dict create]
+    set index 0
+    foreach inst $inner {
+      dict lappend groups [[[$inst findITerm CLK] getNet] getName] [list $index $inst]
+      incr index
+    }
+    set keyed {}
+    dict for {leaf members} $groups {
+      set mean [expr { double([tcl::mathop::+ {*}[lmap member $members { lindex $member 0 }]]) / [llength $members] }]
+      lappend keyed [list $mean $members]
+    }
+    set order [list [lindex $segment 0]]
+    foreach group [lsort -real -index 0 $keyed] {
+      foreach member [lindex $group 1] {
+        lappend order [lindex $member 1]
+      }
+    }
+    lappend order [lindex $segment end]
+
+    for { set position 1 } { $position < [llength $order] } { incr position } {
+      set inst [lindex $order $position]
+      set previous [lindex $order [expr { $position - 1 }]]
+      if { $previous eq [lindex $segment [expr { $position - 1 }]] && $inst eq [lindex $segment $position] } {
+        continue
+      }
+      set scan_input [$inst findITerm SI]
+      $scan_input disconnect
+      $scan_input connect [[$previous findITerm QN] getNet]
+      incr rewired
+    }
+  }
+}
+puts "post_cts: $rewired scan inputs reconnected by clock leaf"
+
+# Remove buffers left without loads
+set removed 1
+while { $removed > 0 } {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if { ![regexp {^(BUF|HB)} [[$inst getMaster] getName]] } {
+      continue
+    }
+    set output_net [[$inst findITerm Y] getNet]
+    if { $output_net == "NULL" || ([llength [$output_net getITerms]] == 1 && [llength [$output_net getBTerms]] == 0) } {
+      odb::dbInst_destroy $inst
+      if { $output_net != "NULL" } {
+        odb::dbNet_destroy $output_net
+      }
+      incr removed
+    }
+  }
+  puts "post_cts: $removed unloaded buffers removed"
+}
+estimate_parasitics -placement
+
+# Allow delay cells for hold repair
+# The platform bars every *xp* cell, the HB delay cells among them, but they
+# give the most hold delay per area on the ADC and SRAM inputs.
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 
 # Repair setup and hold at both corners
 repair_timing_helper
@@ -14,5 +265,11 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
+# Connect the supplies of the new cells
+global_connect
+
 # Report the repaired timing
 report_metrics 4 "cts post repair"
+report_clock_latency -clock clk_adc
+report_clock_latency -clock clk_core
+report_clock_latency -clock clk_cfg

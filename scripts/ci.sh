@@ -48,7 +48,7 @@ signoff_partial() {
 }
 
 # function checks on the RTL
-step function signoff_partial "$out/function" --only lock,design,bench,mutants
+step function signoff_partial "$out/function" --only lock,design,bench,coverage,mutants
 
 # four-state reset check, and its failure with the clock gates' reset terms removed
 step xcheck bash scripts/reset_xcheck.sh

@@ -93,3 +93,60 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and the chains are stitched after placement"
+
+# IR feed points
+# Each assumed bump of the modem top feeds the M9 straps of its net under its
+# pad. flow/floorplan.py lists these points in floorplan.json.
+[power]
+sources.VDD = [
+  ["M9", 18.448, 25.0],
+  ["M9", 30.736, 25.0],
+  ["M9", 67.6, 25.0],
+  ["M9", 79.888, 25.0],
+  ["M9", 116.752, 25.0],
+  ["M9", 129.04, 25.0],
+  ["M9", 178.192, 25.0],
+  ["M9", 227.344, 25.0],
+  ["M9", 18.448, 75.0],
+  ["M9", 30.736, 75.0],
+  ["M9", 67.6, 75.0],
+  ["M9", 79.888, 75.0],
+  ["M9", 116.752, 75.0],
+  ["M9", 129.04, 75.0],
+  ["M9", 178.192, 75.0],
+  ["M9", 227.344, 75.0],
+  ["M9", 18.448, 125.0],
+  ["M9", 30.736, 125.0],
+  ["M9", 67.6, 125.0],
+  ["M9", 79.888, 125.0],
+  ["M9", 116.752, 125.0],
+  ["M9", 129.04, 125.0],
+  ["M9", 178.192, 125.0],
+  ["M9", 227.344, 125.0],
+]
+sources.VSS = [
+  ["M9", 46.096, 50.0],
+  ["M9", 58.384, 50.0],
+  ["M9", 95.248, 50.0],
+  ["M9", 107.536, 50.0],
+  ["M9", 144.4, 50.0],
+  ["M9", 156.688, 50.0],
+  ["M9", 193.552, 50.0],
+  ["M9", 205.84, 50.0],
+  ["M9", 46.096, 100.0],
+  ["M9", 58.384, 100.0],
+  ["M9", 95.248, 100.0],
+  ["M9", 107.536, 100.0],
+  ["M9", 144.4, 100.0],
+  ["M9", 156.688, 100.0],
+  ["M9", 193.552, 100.0],
+  ["M9", 205.84, 100.0],
+  ["M9", 46.096, 150.0],
+  ["M9", 58.384, 150.0],
+  ["M9", 95.248, 150.0],
+  ["M9", 107.536, 150.0],
+  ["M9", 144.4, 150.0],
+  ["M9", 156.688, 150.0],
+  ["M9", 193.552, 150.0],
+  ["M9", 205.84, 150.0],
+]
