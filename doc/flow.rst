@@ -35,6 +35,12 @@ You run every target from the root of the repository. A target runs the stages b
    * - ``make final``
      - final report, GDS
      - ``6_final.odb``, ``6_final.gds``
+   * - ``make signoff``
+     - the stages that are out of date, the whole sign-off run, then the project's own checks
+     - ``build/signoff/hfe``, ``build/own_checks``
+   * - ``make own-checks``
+     - the project's own checks on the routed design (``scripts/own_checks.sh``)
+     - ``build/own_checks``
    * - ``make ci-flow``
      - the flow through global placement, then the placement checks
      - ``logs/.../3_3_check.log``
@@ -78,7 +84,11 @@ Each stage leaves a stamp file in ``build/flow/stamps/<variant>``. The stamp is 
    * - Global placement
      - the placement section of ``flow/config.mk``, ``flow/scan_stitch.tcl``
    * - Clock tree
-     - the clock tree section of ``flow/config.mk``, ``flow/post_cts.tcl``
+     - the clock tree section of ``flow/config.mk``, ``flow/pre_cts.tcl``, ``flow/post_cts.tcl``
+   * - Routing
+     - the routing section of ``flow/config.mk``
+   * - Final
+     - the final section of ``flow/config.mk``, ``flow/pre_final.tcl``
 
 A change of the constraints other than a clock period therefore redoes the synthesis database and everything after it, but not Yosys. When you add a setting to ``flow/config.mk``, put it under the heading of the first stage that reads it, because the headings divide the file for the hashes.
 
@@ -160,7 +170,31 @@ Placement
 Clock tree
 ~~~~~~~~~~
 
-The port budgets count from the built tree, so the constraints are read again after clock tree synthesis. ``SKIP_CTS_REPAIR_TIMING = 1`` stops the stock repair, and ``flow/post_cts.tcl`` (``POST_CTS_TCL``) sets ``::clock_tree_built``, reads ``constraints/func.sdc`` from ``HFE_FUNC_SDC``, repairs setup and hold at both corners and legalizes the new buffers. ORFS unsets ``SDC_FILE`` after synthesis, so the path is passed under that name of our own. Note that the stage's own report in ``reports/.../4_cts_final.rpt`` shows the slack before this repair, and ``4_cts_post_repair.rpt`` shows it after.
+Each functional clock gets a tree of its own behind its scan clock multiplexer, built with BUFx12 in LVT at the slow and fast corners together. Clusters of up to 30 sinks within 60 um, with repeaters 80 um apart, took the mean clk_core insertion at SS from 363 ps to 330 ps in trials on the placed design (run 008). The hooks do the following.
+
+``flow/pre_cts.tcl`` (``PRE_CTS_TCL``):
+
+- Sets the clock wire estimate to M5. The platform's estimate of 51 ohm/um is three times the resistance of the M4 to M7 layers on which clock nets are routed, and sized the first trees for wires that do not exist.
+- Replaces each scan clock multiplexer, which synthesis maps to a weak AO21 wherever its logic pulled it, by AO21x2 in LVT beside its clock pin.
+- Takes the clock pins of the eight SRAMs off the tree. The tree builder would otherwise give them a macro tree of their own, clocked far from the registers.
+
+``flow/post_cts.tcl`` (``POST_CTS_TCL``):
+
+- Reads ``constraints/func.sdc`` again with ``::clock_tree_built`` set, so that the port budgets count from the built tree. ORFS unsets ``SDC_FILE`` after synthesis, so the path is passed as ``HFE_FUNC_SDC``.
+- Leaves ``scan_en`` free (``unset_case_analysis``), so that the shift paths between scan flops get hold repair in this stage and the next. The written ``4_cts.sdc`` keeps it free, and sign-off's modes hold it at 0 or 1.
+- Gives each SRAM clock pin a buffer of its own beside a leaf buffer of the clk_core tree. Of the four leaf buffers nearest the pin that clock registers, the earliest is chosen. The new buffer is then timed on that leaf's input net and on the net one level up, in BUFx24, BUFx12, BUFx6f and BUFx4f, and keeps the setting that brings the pin nearest 15 ps ahead of the register mean. A tree level is about 50 ps, too coarse for the window of 0 to 30 ps without the choice of drive.
+- Buffers ``scan_en`` (``repair_design``), which was a constant in the placement repair.
+- Balances clk_cfg to clk_core. Paths between the two are timed as synchronous, so the earlier tree gets BUFx4f buffers at its root until the mean register arrivals lie within 15 ps.
+- Reorders every chain by clock leaf. Within each domain segment the flops of one leaf net follow each other, and the first and last flop keep their places, so the lockup latches and ports stay as stitched. Buffers left without a load are removed.
+- Allows the HB delay cells, which the platform bars with every ``*xp*`` cell, and repairs setup and hold at both corners with a setup margin of 10 ps and a hold margin of 20 ps.
+- Legalizes the new cells and connects their supplies.
+
+Note that the stage's own report in ``reports/.../4_cts_final.rpt`` shows the slack before the repair in the hook, and ``4_cts_post_repair.rpt`` shows it after.
+
+Routing and final stage
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Signals route on M2 to M7 and clocks on M4 to M7, with the platform's layer adjustment of 0.25. The M7 bands are routing blockages from the floorplan on, so no wire enters them. The repair after global routing is skipped (``SKIP_INCREMENTAL_REPAIR = 1``), because its ``repair_design`` took about 40 ms a net on this block, over an hour in all, and had changed no net after the first 38,000. ``flow/pre_final.tcl`` (``PRE_FINAL_REPORT_TCL``) gives M8 and M9 the resistance of the extraction rules, 8.4e-3 and 8.9e-3 ohm per square, because the platform leaves them at zero and the drop analysis of the final report stops on it (PSM-0021).
 
 Reports
 -------

@@ -81,6 +81,10 @@ export POST_CTS_TCL           = $(FLOW_ROOT)/flow/post_cts.tcl
 # Routing
 # Clock nets route on M4 to M7 and signals on M2 to M7 (the platform's
 # fastroute.tcl), with the M7 bands blocked since the floorplan.
+# The repair after global routing is skipped, because its repair_design took
+# about 40 ms a net (over an hour for this block) and changed no net in the
+# first 38,000.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Final
 # The platform gives M8 and M9 no resistance, which stops the drop analysis of

@@ -41,19 +41,28 @@ proc clock_root_net { net } {
 }
 
 # Hang the SRAM clock pins on the register tree
-# An SRAM clock pin loads as much as 50 flops, so each gets a buffer of its
-# own. The buffer is tried beside every buffer of its tree within 60 um, on
-# that buffer's input and output nets, and stays where the pin comes nearest
-# 15 ps ahead of the register mean. The new buffer drives the long wire, so the
-# tapped net sees only its input.
+# An SRAM clock pin loads as much as 50 flops, so each gets a BUFx24 of its own
+# as a sibling of a leaf buffer. Of the four leaf buffers of its tree nearest
+# the pin that clock registers, the one clocked earliest gives its input net,
+# and the new buffer sits beside it and drives the wire to the pin. The stronger buffer
+# and the early branch bring the pin 0 to 30 ps ahead of the registers.
 set leaves {}
 foreach inst [$block getInsts] {
-  if { [string match clkbuf_* [$inst getName]] } {
+  if { ![string match clkbuf_leaf_* [$inst getName]] } {
+    continue
+  }
+  set registers 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if { [regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]] } {
+      incr registers
+    }
+  }
+  if { $registers > 0 } {
     lappend leaves $inst
   }
 }
-set target [expr { [mean_register_arrival clk_core] - 15.0 }]
-set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set buffer_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set sram_buffers {}
 set index 0
 foreach entry $::hfe_sram_clocks {
   lassign $entry name root_name
@@ -63,43 +72,86 @@ foreach entry $::hfe_sram_clocks {
   set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
   set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
 
+  set nearby {}
+  foreach leaf $leaves {
+    if { [[clock_root_net [[$leaf findITerm A] getNet]] getName] ne $root_name } {
+      continue
+    }
+    set leaf_box [$leaf getBBox]
+    lappend nearby [list [expr { abs([$leaf_box xMin] - $pin_x) + abs([$leaf_box yMin] - $pin_y) }] $leaf]
+  }
+  if { [llength $nearby] == 0 } {
+    utl::error FLW 931 "No leaf buffer of $root_name clocks registers, for SRAM $name."
+  }
+  set best ""
+  set best_arrival 0
+  foreach candidate [lrange [lsort -integer -index 0 $nearby] 0 3] {
+    set leaf [lindex $candidate 1]
+    set arrival [get_property [get_pins [$leaf getName]/Y] arrival_max_rise]
+    if { $best eq "" || $arrival < $best_arrival } {
+      set best $leaf
+      set best_arrival $arrival
+    }
+  }
+
   set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
   set buffer_net [odb::dbNet_create $block sram_clock_$index]
   $buffer_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
   [$buffer findITerm Y] connect $buffer_net
   $clock_pin connect $buffer_net
+  set leaf_box [$best getBBox]
+  $buffer setLocation [$leaf_box xMax] [$leaf_box yMin]
   $buffer setPlacementStatus PLACED
+  puts "post_cts: $name clock buffered beside [$best getName]"
+  lappend sram_buffers [list $name $buffer]
   incr index
+}
+estimate_parasitics -placement
 
-  set best ""
-  set best_error 0
+# Tune each SRAM buffer's tap and drive
+# A tree level is about 50 ps, coarser than the 30 ps window. Every buffer is
+# timed at each tap and drive below, all SRAMs at once, and each keeps the
+# setting that brings its pin nearest 15 ps ahead of the register mean.
+set settings {
+  {leaf BUFx24_ASAP7_75t_L} {leaf BUFx12_ASAP7_75t_L} {leaf BUFx6f_ASAP7_75t_L}
+  {upper BUFx24_ASAP7_75t_L} {upper BUFx12_ASAP7_75t_L} {upper BUFx6f_ASAP7_75t_L} {upper BUFx4f_ASAP7_75t_L}
+}
+set taps [dict create]
+foreach entry $sram_buffers {
+  lassign $entry name buffer
+  set leaf_net [[$buffer findITerm A] getNet]
+  set upper [[$leaf_net getFirstOutput] getInst]
+  set upper_net [expr { [string match clkbuf_* [$upper getName]] ? [[$upper findITerm A] getNet] : $leaf_net }]
+  dict set taps $name [dict create leaf $leaf_net upper $upper_net]
+}
+set errors [dict create]
+foreach setting $settings {
+  lassign $setting tap master
+  foreach entry $sram_buffers {
+    lassign $entry name buffer
+    set buffer_input [$buffer findITerm A]
+    $buffer_input disconnect
+    $buffer_input connect [dict get $taps $name $tap]
+    $buffer swapMaster [[ord::get_db] findMaster $master]
+  }
+  estimate_parasitics -placement
+  set core_mean [mean_register_arrival clk_core]
+  foreach entry $sram_buffers {
+    lassign $entry name buffer
+    set offset [expr { [get_property [get_pins $name/clk] arrival_max_rise] - $core_mean }]
+    dict lappend errors $name [list [expr { abs($offset + 15.0) }] $setting]
+  }
+}
+foreach entry $sram_buffers {
+  lassign $entry name buffer
+  lassign [lindex [lsort -real -index 0 [dict get $errors $name]] 0] error setting
+  lassign $setting tap master
   set buffer_input [$buffer findITerm A]
-  foreach leaf $leaves {
-    set leaf_box [$leaf getBBox]
-    set distance [expr { (abs([$leaf_box xMin] - $pin_x) + abs([$leaf_box yMin] - $pin_y)) / 1000.0 }]
-    if { $distance > 60.0 || [[clock_root_net [[$leaf findITerm A] getNet]] getName] ne $root_name } {
-      continue
-    }
-    $buffer setLocation [$leaf_box xMax] [$leaf_box yMin]
-    foreach pin {A Y} {
-      set net [[$leaf findITerm $pin] getNet]
-      $buffer_input disconnect
-      $buffer_input connect $net
-      set error [expr { abs([get_property [get_pins $name/clk] arrival_max_rise] - $target) }]
-      if { $best eq "" || $error < $best_error } {
-        set best [list $net [$leaf_box xMax] [$leaf_box yMin]]
-        set best_error $error
-      }
-    }
-  }
-  if { $best eq "" } {
-    utl::error FLW 931 "No clock buffer of $root_name within 60 um of SRAM $name."
-  }
-  lassign $best net x y
   $buffer_input disconnect
-  $buffer_input connect $net
-  $buffer setLocation $x $y
-  puts "post_cts: $name clock buffered from [$net getName]"
+  $buffer_input connect [dict get $taps $name $tap]
+  $buffer swapMaster [[ord::get_db] findMaster $master]
+  puts "post_cts: $name clock from the $tap tap through $master"
 }
 estimate_parasitics -placement
 
@@ -256,6 +308,10 @@ estimate_parasitics -placement
 # The platform bars every *xp* cell, the HB delay cells among them, but they
 # give the most hold delay per area on the ADC and SRAM inputs.
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+
+# Buffer the nets that case analysis kept out of the placement repair
+# scan_en reaches every scan flop and was a constant until now.
+repair_design_helper
 
 # Repair setup and hold at both corners
 repair_timing_helper

@@ -18,6 +18,9 @@ UTILIZATION_TOLERANCE = 0.01
 PLACED_UTILIZATION_LIMIT = 0.65
 CHANNEL_MINIMUM_UM = 15.0
 ROUTING_TOP_LAYER = "M7"
+
+# outline fixed at RTL freeze, die width and height in um
+FROZEN_DIE_UM = (243.648, 152.550)
 SUPPLY_PIN_LAYER = "M9"
 HOOKS = {"MACRO_PLACEMENT_TCL": "flow/macro_place.tcl", "IO_CONSTRAINTS": "flow/io_pins.tcl",
          "PDN_TCL": "flow/pdn.tcl"}
@@ -94,6 +97,9 @@ def check_outline(block, plan):
            f"(target {target}:1 +- {ASPECT_TOLERANCE:.0%})")
     report(list(die) == plan["outline"]["die"] and list(core) == plan["outline"]["core"], "outline as planned",
            f"die {[um(value) for value in die]}, core {[um(value) for value in core]} um")
+    size = (um(die[2] - die[0]), um(die[3] - die[1]))
+    report(all(abs(value - frozen) < 0.0005 for value, frozen in zip(size, FROZEN_DIE_UM)), "outline frozen",
+           f"die {size[0]:.3f} x {size[1]:.3f} um (fixed at {FROZEN_DIE_UM[0]:.3f} x {FROZEN_DIE_UM[1]:.3f} um)")
     return die, core
 
 

@@ -81,7 +81,8 @@ proc rise_arrivals { pin } {
   return $arrivals
 }
 
-# collect the arrivals by domain and kind
+# Collect the arrivals by domain and kind. A clock gate's clock pin is a node of the tree
+# ahead of its own registers, so it is counted but left out of skew and insertion.
 progress "reading the arrivals"
 set arrival [dict create]
 set unclocked {}
@@ -92,7 +93,9 @@ dict for {pin kind} $sink_kinds {
   }
   dict for {clock time} $arrivals {
     dict lappend arrival $clock,$kind $time
-    dict lappend arrival $clock,all [list $time [get_full_name $pin]]
+    if { $kind ne "gate" } {
+      dict lappend arrival $clock,all [list $time [get_full_name $pin]]
+    }
   }
   set walked($pin) 1
 }

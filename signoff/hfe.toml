@@ -4,10 +4,14 @@ design = "design.json"
 # clk_cfg is clk_core divided by 2 outside the block, with rising edges aligned
 related_clocks = [["clk_core", "clk_cfg"]]
 
+# flow variant whose results are judged
+[vars]
+flow_variant = "base"
+
 [files]
 synth = "build/flow/results/asap7/hfe/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/hfe/base/6_final.odb"
-gds = "build/flow/results/asap7/hfe/base/6_final.gds"
+odb = "build/flow/results/asap7/hfe/$flow_variant/6_final.odb"
+gds = "build/flow/results/asap7/hfe/$flow_variant/6_final.gds"
 
 # project models with plain writes; the kit's OR each write into the old word
 [[macro]]
