@@ -71,7 +71,7 @@ check_inputs = missing="$(filter-out $(wildcard $(1)),$(1))"; \
 	if [ -n "$$missing" ]; then echo "Missing flow inputs: $$missing"; exit 1; fi
 forget = rm -f $(foreach stage,$(1),$(STAMPS)/$(stage)-*)
 
-.PHONY: synth floorplan global_place place cts route final gds signoff own-checks ci-flow ci xcheck reports clean
+.PHONY: synth floorplan global_place place cts route final gds signoff own-checks views ci-flow ci xcheck reports clean
 
 synth: $(STAMPS)/synth-$(SYNTH_HASH)
 floorplan: $(STAMPS)/floorplan-$(FLOORPLAN_HASH)
@@ -153,14 +153,27 @@ gds: final
 
 # Whole sign-off run and the project's own checks on the routed design. Both run, and
 # either one failing fails the target.
-signoff: final
+signoff: final views
 	mkdir -p build/signoff; status=0; \
 	signoff run signoff/hfe.toml | tee build/signoff/hfe.txt || status=1; \
 	bash scripts/own_checks.sh || status=1; \
 	exit $$status
 
-own-checks:
+own-checks: views
 	bash scripts/own_checks.sh
+
+# Hand-off views: a timing model per corner, each in a session of its own, so that no
+# corner's view takes another's delays, then the abstract, netlist, SPEF, SDC and GDS
+VIEWS := build/views
+views: final
+	mkdir -p $(VIEWS)
+	for corner in SS TT FF; do \
+		$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+			VIEW_CORNER=$$corner VIEW_OUTPUT=$(FLOW_ROOT)/$(VIEWS) || exit 1; \
+	done
+	cp $(RESULTS_DIR)/6_final.spef $(VIEWS)/hfe.spef
+	cp $(RESULTS_DIR)/6_final.gds $(VIEWS)/hfe.gds
+	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
 
 # CI: the flow through global placement, then the placement checks
 ci-flow: global_place

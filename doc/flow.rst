@@ -182,8 +182,8 @@ Each functional clock gets a tree of its own behind its scan clock multiplexer, 
 
 - Reads ``constraints/func.sdc`` again with ``::clock_tree_built`` set, so that the port budgets count from the built tree. ORFS unsets ``SDC_FILE`` after synthesis, so the path is passed as ``HFE_FUNC_SDC``.
 - Leaves ``scan_en`` free (``unset_case_analysis``), so that the shift paths between scan flops get hold repair in this stage and the next. The written ``4_cts.sdc`` keeps it free, and sign-off's modes hold it at 0 or 1.
+- Buffers ``scan_en`` (``repair_design``), which was a constant in the placement repair. This runs ahead of the edits below, because after them it stopped on a pin that the timer still held for a removed cell (ORD-2018).
 - Gives each SRAM clock pin a buffer of its own beside a leaf buffer of the clk_core tree. Of the four leaf buffers nearest the pin that clock registers, the earliest is chosen. The new buffer is then timed on that leaf's input net and on the net one level up, in BUFx24, BUFx12, BUFx6f and BUFx4f, and keeps the setting that brings the pin nearest 15 ps ahead of the register mean. A tree level is about 50 ps, too coarse for the window of 0 to 30 ps without the choice of drive.
-- Buffers ``scan_en`` (``repair_design``), which was a constant in the placement repair.
 - Balances clk_cfg to clk_core. Paths between the two are timed as synchronous, so the earlier tree gets BUFx4f buffers at its root until the mean register arrivals lie within 15 ps.
 - Reorders every chain by clock leaf. Within each domain segment the flops of one leaf net follow each other, and the first and last flop keep their places, so the lockup latches and ports stay as stitched. Buffers left without a load are removed.
 - Allows the HB delay cells, which the platform bars with every ``*xp*`` cell, and repairs setup and hold at both corners with a setup margin of 10 ps and a hold margin of 20 ps.

@@ -191,3 +191,40 @@ The eleven runs take about 9 seconds of RTL simulation together.
      - ``+test=stepped_if +level=low`` and ``+level=high``
 
 Sign-off's coverage check reaches 99.5% of the RTL's lines and 98.7% of its branches over these runs. The lines not reached are the saturation of the detector output, which no run drives, and the scan select of the clock multiplexer. The mutant check catches 30 of 30 mutants over all modules and 20 of 20 in control logic. A mutant that holds bit 1 of the AXI write address at 0 is seen only through the unaligned addresses of the axi run, which must answer SLVERR and change no register. Every run also passes on the synthesized netlist from three random starts and from all ones.
+
+Checks of the routed design
+---------------------------
+
+Sign-off judges function, timing, layout and the decks. The targets that it does not measure are checked by the project's own scripts, which ``make own-checks`` (``scripts/own_checks.sh``) runs on ``6_final.odb`` with the flow's ``6_final.spef``. Each prints its progress and a table, and ends with ``PASS name`` or ``FAIL name: reason``. A script that cannot read its input, find a figure or finish in time fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Measures
+     - Fails when
+   * - ``scripts/clock_report.sh``
+     - clock insertion from the port and skew over every sink of clk_adc, clk_core and clk_cfg (flops, latches and SRAM clock pins), the SRAM pins' offset from the mean register arrival, and clk_cfg against clk_core, at SS, TT and FF, one corner a session
+     - skew over 80 ps, insertion over 350 ps, an SRAM pin outside 0 to 30 ps early, clk_cfg more than 80 ps from clk_core, or a register or SRAM without a functional clock
+   * - ``scripts/hold_tt.sh``
+     - hold at TT in func and shift mode
+     - any hold slack below 0
+   * - ``scripts/measure.sh hold_buffers``
+     - the count and area of the cells added for hold (``hold<N>`` and HB delay cells) against the standard-cell area
+     - 8% or more, or no hold cell found
+   * - ``scripts/measure.sh vt_mix``
+     - standard cells by threshold voltage
+     - SLVT above 25% of the cells
+   * - ``scripts/measure.sh utilization``
+     - die, core, cell and macro area, and utilization
+     - utilization above 70% or an unplaced instance
+   * - ``scripts/scan_shift.sh``
+     - a shift of a pseudo-random pattern through every chain of the netlist written from the database, in Icarus, from an unknown start
+     - a chain that does not run from its ``scan_in`` to its ``scan_out`` through scan flops, lockup latches and buffers, or any unknown or wrong bit at ``scan_out`` after the flush
+   * - ``scripts/reset_xcheck.sh``
+     - the four-state reset check of the RTL
+     - a control output unknown after reset
+
+A clock gate's own clock pin is a node of its tree ahead of its registers, so the clock script counts it but leaves it out of skew and insertion. Arrivals are taken midway between the early and late derates, as the port budgets are.
+
+Each script is seen to fail on a bad input. ``tests/measure_scripts_test.sh`` runs the measurement scripts on copies of a placed database with 10,000 added hold buffers, every RVT cell swapped to SLVT, one cell unplaced, an SRAM clock pin cut, and all hold buffers removed, and checks that each fails for its own reason. ``tests/scan_shift_test.sh`` runs the scan shift on a missing database, on a netlist with the scan inputs of two flops swapped, and on one with a scan enable tied low, and checks that each fails. Note that the scan shift cannot see two neighbours of one chain swapped, because the chain keeps its length and inversion count.

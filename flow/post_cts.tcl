@@ -14,6 +14,13 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# Buffer the nets that case analysis kept out of the placement repair
+# scan_en reaches every scan flop and was a constant until now. The repair runs
+# ahead of the edits below, because after them it stopped on a pin that the
+# timer still held for a removed cell (ORD-2018).
+repair_design_helper
+estimate_parasitics -placement
+
 # Mean register clock arrival of a clock, in ps
 proc mean_register_arrival { clock } {
   set total 0.0
@@ -133,7 +140,7 @@ foreach setting $settings {
     set buffer_input [$buffer findITerm A]
     $buffer_input disconnect
     $buffer_input connect [dict get $taps $name $tap]
-    $buffer swapMaster [[ord::get_db] findMaster $master]
+    replace_cell [$buffer getName] $master
   }
   estimate_parasitics -placement
   set core_mean [mean_register_arrival clk_core]
@@ -150,7 +157,7 @@ foreach entry $sram_buffers {
   set buffer_input [$buffer findITerm A]
   $buffer_input disconnect
   $buffer_input connect [dict get $taps $name $tap]
-  $buffer swapMaster [[ord::get_db] findMaster $master]
+  replace_cell [$buffer getName] $master
   puts "post_cts: $name clock from the $tap tap through $master"
 }
 estimate_parasitics -placement
@@ -308,10 +315,6 @@ estimate_parasitics -placement
 # The platform bars every *xp* cell, the HB delay cells among them, but they
 # give the most hold delay per area on the ADC and SRAM inputs.
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
-
-# Buffer the nets that case analysis kept out of the placement repair
-# scan_en reaches every scan flop and was a constant until now.
-repair_design_helper
 
 # Repair setup and hold at both corners
 repair_timing_helper

@@ -36,6 +36,9 @@ check hold_buffers bash scripts/measure.sh hold_buffers "$database"
 check vt_mix bash scripts/measure.sh vt_mix "$database"
 check utilization bash scripts/measure.sh utilization "$database"
 
+# M7 bands open in the abstract of make views
+check abstract python3 scripts/check_abstract.py --lef build/views/hfe.lef
+
 # scan shift through every chain of the routed netlist
 check scan_shift bash scripts/scan_shift.sh "$database" build/scan
 
