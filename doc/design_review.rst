@@ -36,12 +36,12 @@ The plan was reviewed before design work by readers who had only the requirement
      - Reserved M7 tracks drawn as obstructions in the abstract tell the top's router they are taken, and M8 via stacks with M7 pads land in the bands when the straps do not follow the band period.
      - serious
      - The bands are routing blockages inside the block, created before the grid. Via stacks through M7 stand only between bands, with the strap pitch a multiple of the band period. The abstract obstructs M7 only where the block uses it.
-     - CI floorplan check (zero M7 wires, special wires or vias in a band), abstract check and IR run at the first full pass
+     - CI floorplan check (zero M7 wires, special wires or vias in a band), ``scripts/check_abstract.py`` on the abstract of ``make views`` (no M7 shape in a band), sign-off's ir check fed at the bump points
    * - 6
      - Registers built to 60 ps of skew and an SRAM clock pin 40 ps early span 100 ps against the 80 ps limit.
      - serious
      - Skew is measured over every sink, SRAM pins included. Registers target 40 ps and SRAM pins 0 to 30 ps early.
-     - clock skew and insertion script at SS, TT and FF after the tree and after routing (first full pass)
+     - ``scripts/clock_report.sh`` at SS, TT and FF, run on the tree (runs 008 and 009) and on the routed design by ``make own-checks``
    * - 7
      - Tap, endcap and repair cells count as instances after placement and would pick CANCEL_TAPS = 1, cutting the canceller for cells that carry no logic.
      - serious
@@ -103,7 +103,7 @@ The specification written from the plan changed the architecture in places (a tw
      - The specification gave no floorplan, power grid or port timing. With 350 ps of insertion and 5% OCV the baseband output keeps about 119 ps for clock-to-output and the wire to the east pins, the ADC capture registers at the west edge need hold delay against a clock that enters at the south, and a clk_core tree 130 ps later than clk_cfg would need hold padding on about 150 half-rate bits.
      - serious
      - The floorplan and timing plan sections give the outline, the port register placement, latency caps at the port registers and a balance of the clk_cfg tree to the clk_core tree.
-     - CI floorplan check, port budget checks of sign-off, clock script at the first full pass
+     - CI floorplan check, port budget checks of sign-off, ``scripts/clock_report.sh`` on the tree and the routed design, hold repair of the clock tree stage
    * - S2
      - The NCO phase is cleared while the FIFO is empty, so the first three words after a start all meet phase 0, and the first valid outputs use them.
      - minor

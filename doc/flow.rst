@@ -175,7 +175,7 @@ Each functional clock gets a tree of its own behind its scan clock multiplexer, 
 ``flow/pre_cts.tcl`` (``PRE_CTS_TCL``):
 
 - Sets the clock wire estimate to M5. The platform's estimate of 51 ohm/um is three times the resistance of the M4 to M7 layers on which clock nets are routed, and sized the first trees for wires that do not exist.
-- Replaces each scan clock multiplexer, which synthesis maps to a weak AO21 wherever its logic pulled it, by AO21x2 in LVT beside its clock pin.
+- Replaces each scan clock multiplexer, which synthesis maps to a weak AO21 wherever its logic pulled it, by AO21x2 in LVT, and moves it to its clock pin. Note that in run 009 the three multiplexers ended the stage 50 to 110 um from their pins, although the legalizations of the stage moved no cell more than 11 um. The cause has not been found.
 - Takes the clock pins of the eight SRAMs off the tree. The tree builder would otherwise give them a macro tree of their own, clocked far from the registers.
 
 ``flow/post_cts.tcl`` (``POST_CTS_TCL``):

@@ -1,7 +1,7 @@
 008 Clock trees per domain
 ==========================
 
-The placed database of run 006 was taken through the clock tree stage with the new hooks (commit cfb1f0e): clock wires estimated on M5, BUFx12 trees, the scan clock multiplexers at their pins, the SRAM clock pins off the tree and buffered from the register tree afterwards, clk_cfg balanced to clk_core, and the chains reordered by clock leaf. A first stage run (008a) used the stock clustering. Trials of the tree alone on the same database then compared clustering and repeater settings, and the chosen settings were run through the whole stage (008b).
+The placed database of run 006 was taken through the clock tree stage with the new hooks (commit cfb1f0e): clock wires estimated on M5, BUFx12 trees, the scan clock multiplexers at their pins, the SRAM clock pins off the tree and buffered from the register tree afterwards, clk_cfg balanced to clk_core, and the chains reordered by clock leaf. A first stage run (008a) used the stock clustering and an earlier SRAM search of the hook that was not committed, which tried each net with the new buffer beside the SRAM pin. Trials of the tree alone on the same database then compared clustering and repeater settings, and the chosen settings were run through the whole stage (008b).
 
 Tool output
 -----------

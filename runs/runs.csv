@@ -10,3 +10,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 006-placement,2026-12-21,d1543c4,synth,-146.3,-3467,,,,17433.5,127378,CANCEL_TAPS 2; no wires
 006-placement,2026-12-21,d1543c4,place,-32.8,-286,-9.4,0.0995,,13978.6,102213,CANCEL_TAPS 1; ideal clocks; utilization 52%; gpl overflow 0.0995
 007-cts-trial,2026-12-21,d1543c4,cts,-1.6,-3,-68.6,,,14816.1,102532,stock tree; after the repair in flow/post_cts.tcl; before it -338.0 ps
+008-clock-trees,2026-12-21,cfb1f0e,cts,0.0,0,13.0,,,,,008a stock clustering and an uncommitted SRAM search; clk_core mean insertion 363 ps at SS; SRAM pins 18 to 75 ps late
+008-clock-trees,2026-12-21,cfb1f0e,cts,0.0,0,13.0,,,,,008b clusters of 30 within 60 um and repeaters 80 um apart; mean insertion 330 ps; SRAM pins 18 to 85 ps late
+009-sram-clock-taps,2026-12-21,8395898,cts,0.0,0,17.1,,,14641.2,112334,SRAM pins 33 early to 4 late at SS; skew 49 ps; 312 buffers on scan_en; hold cells 3.17%; SLVT 19.3%
+010-first-route,2026-12-21,8395898,global_route,-36.9,-2567,,0,,,,no incremental repair; detailed routing at 26261 violations after its first pass

@@ -1,6 +1,9 @@
 include = "signoff/hfe.limits.toml"
 design = "design.json"
 
+# 112,000 placed cells take the tools several times the default time-outs
+patience = 3
+
 # clk_cfg is clk_core divided by 2 outside the block, with rising edges aligned
 related_clocks = [["clk_core", "clk_cfg"]]
 
