@@ -23,20 +23,27 @@ Global routing of this run (``5_1_grt.log``, ``5_global_route.rpt``)::
    wns max -36.87
    _508_/A2                              320.00  672.43 -352.43 (VIOLATED)
 
-The first pass of detailed routing (``5_2_route.log``)::
+Detailed routing (``5_2_route.log``), its first pass and its end::
 
    [INFO DRT-0199]   Number of violations = 26261.
    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6
    Short                0      2   2397     54    260     12     45      2     21      0      1
    eolKeepOut           0      0   8985      0    631      0    229      0      3      0      0
    [INFO DRT-0267] cpu time = 03:52:44, elapsed time = 00:31:06, memory = 29658.49 (MB), peak = 31120.91 (MB)
+   [INFO DRT-0199]   Number of violations = 2441.
+   [INFO DRT-0199]   Number of violations = 1372.
+   [INFO DRT-0199]   Number of violations = 13.
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 470880 um.
+   Total wire length on LAYER M7 = 112 um.
+   [INFO DRT-0267] cpu time = 11:11:37, elapsed time = 01:31:28, memory = 29548.89 (MB), peak = 32495.47 (MB)
 
 Diagnosis
 ---------
 
 ``repair_design`` after global routing spent about 40 ms on each net and had changed none after 38,000 of 114,000, so the repair would have taken over an hour. It is skipped (``SKIP_INCREMENTAL_REPAIR = 1``), and the 37 ps of setup that global routing costs against the estimate of the clock tree stage is left for an ECO on the routed database.
 
-Global routing has no overflow, and M7 carries 197 um of signal wire between the bands. The slew misses are on the select inputs of the scan clock multiplexers, which the scan_mode inverter at the north edge drives across the die, and on two data pins. The first pass of detailed routing leaves 26,261 violations, nearly all on M2 and M3, end-of-line keep-out and spacing in the densest rows. It uses 30 GB and takes 31 minutes for that pass at 8 threads.
+Global routing has no overflow, and M7 carries 197 um of signal wire between the bands. The slew misses are on the select inputs of the scan clock multiplexers, which the scan_mode inverter at the north edge drives across the die, and on two data pins. The first pass of detailed routing leaves 26,261 violations, nearly all on M2 and M3, end-of-line keep-out and spacing in the densest rows. The later passes clear them, and the router ends with none after 91 minutes at 8 threads and 32.5 GB at its peak.
 
 Figures
 -------
@@ -59,11 +66,14 @@ Figures
    * - Wire length (um)
      -
      - 636,035
+   * - Router violations at the end
+     -
+     - 0
    * - Run time at 8 threads
      - 28 min
-     - 15 min
+     - 15 min, and 91 min of detailed routing
 
 Decision
 --------
 
-Detailed routing goes on. The GDS, the whole sign-off run and the checks of the routed design wait for it, and the setup left after routing needs an ECO stage on the routed database.
+The routed database goes on to the final stage, the GDS and sign-off. The setup left after routing needs an ECO stage on the routed database.
