@@ -1,7 +1,7 @@
 011 First sign-off of the routed design
 =======================================
 
-The routed database of run 010 was taken through the final stage and the GDS (commit 8395898), and sign-off was run on it in groups, each with ``--only`` and a folder of its own, so that the timing and deck results came in while the other groups ran. The project's own checks ran on ``6_final.odb`` with the flow's ``6_final.spef`` (the scan shift on ``5_route.odb``, which has the same netlist). The whole sign-off run in one piece, the power, IR, equivalence and gate-level checks, and the hand-off views have not run yet.
+The routed database of run 010 was taken through the final stage and the GDS (commit 8395898), and sign-off was run on it in groups, each with ``--only`` and a folder of its own, so that the timing and deck results came in while the other groups ran. The project's own checks ran on ``6_final.odb`` with the flow's ``6_final.spef`` (the scan shift on ``5_route.odb``, which has the same netlist). The whole sign-off run in one piece, the power, IR, equivalence, gate simulation and DRC checks, and the hand-off views had not completed when this record was written.
 
 Tool output
 -----------
@@ -15,6 +15,10 @@ Sign-off, timing group::
            fail setup/func/SS: -0.018053 ns (at least 0), u_canceller_y.out_im[0][1]$_DFF_P_/QN to u_freq_detector.square_re_sum[0][31]$_DFF_P_/D; 9 of 15989 endpoints miss, by 0.08764 ns in all
            fail hold/shift/SS: -0.083676 ns (at least 0), u_adc_fifo.write_gray[3]$_DFF_P_/QN to u_adc_fifo.u_write_gray_sync.first_stage[3]$_DFF_P_/D; 8 of 15988 endpoints miss, by 0.5969 ns in all
    PASS  corners      11 of 11 items passed, 382 s
+   PASS  exceptions   3 of 3 items passed, 1004 s
+   PASS  clocks       16 of 16 items passed, 1005 s
+   PASS  constrained  19 of 19 items passed, 1005 s
+   PASS  sdc          25 of 25 items passed, 1005 s
 
 The logic, layout and deck groups::
 
@@ -25,6 +29,8 @@ The logic, layout and deck groups::
    PASS  placement    4 of 4 items passed, 66 s
    PASS  grid         7 of 7 items passed, 107 s
    PASS  lvs          7 of 7 items passed, 337 s
+   PASS  macros       11 of 11 items passed, 1050 s
+   PASS  routing      6 of 6 items passed, 1351 s
 
 The clock script with the flow's SPEF, at SS and FF::
 
