@@ -1,7 +1,7 @@
 011 First sign-off of the routed design
 =======================================
 
-The routed database of run 010 was taken through the final stage and the GDS (commit 8395898), and sign-off was run on it in groups, each with ``--only`` and a folder of its own, so that the timing and deck results came in while the other groups ran. The project's own checks ran on ``6_final.odb`` with the flow's ``6_final.spef`` (the scan shift on ``5_route.odb``, which has the same netlist). The whole sign-off run in one piece, the power, IR, equivalence, gate simulation and DRC checks, and the hand-off views had not completed when this record was written.
+The routed database of run 010 was taken through the final stage and the GDS (commit 8395898), and sign-off was run on it in groups, each with ``--only`` and a folder of its own, so that the timing and deck results came in while the other groups ran. The project's own checks ran on ``6_final.odb`` with the flow's ``6_final.spef`` (the scan shift on ``5_route.odb``, which has the same netlist). The whole sign-off run in one piece, the IR, RTL match and gate simulation checks, and the hand-off views had not completed when this record was written.
 
 Tool output
 -----------
@@ -31,6 +31,10 @@ The logic, layout and deck groups::
    PASS  lvs          7 of 7 items passed, 337 s
    PASS  macros       11 of 11 items passed, 1050 s
    PASS  routing      6 of 6 items passed, 1351 s
+   PASS  drc          3 of 3 items passed, 1472 s
+           note: the deck ran on 80 of the die's 400 windows; --seed draws others
+   PASS  power        5 of 5 items passed, 586 s
+   PASS  equiv        6 of 6 items passed, 96 s
 
 The clock script with the flow's SPEF, at SS and FF::
 
