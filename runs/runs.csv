@@ -14,3 +14,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 008-clock-trees,2026-12-21,cfb1f0e,cts,0.0,0,13.0,,,,,008b clusters of 30 within 60 um and repeaters 80 um apart; mean insertion 330 ps; SRAM pins 18 to 85 ps late
 009-sram-clock-taps,2026-12-21,8395898,cts,0.0,0,17.1,,,14641.2,112334,SRAM pins 33 early to 4 late at SS; skew 49 ps; 312 buffers on scan_en; hold cells 3.17%; SLVT 19.3%
 010-first-route,2026-12-21,8395898,global_route,-36.9,-2567,,0,,,,no incremental repair; detailed routing at 26261 violations after its first pass
+011-first-signoff,2026-12-21,8395898,signoff,-18.1,-87.6,-83.7,0,0,14641.2,112334,routed and extracted; func hold met at SS TT FF; shift hold -83.7 ps on ADC FIFO synchronizer inputs; 47 slew misses; DRC on 80 of 400 windows
