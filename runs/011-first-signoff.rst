@@ -1,7 +1,7 @@
 011 First sign-off of the routed design
 =======================================
 
-The routed database of run 010 was taken through the final stage and the GDS (commit 8395898), and sign-off was run on it in groups, each with ``--only`` and a folder of its own, so that the timing and deck results came in while the other groups ran. The project's own checks ran on ``6_final.odb`` with the flow's ``6_final.spef`` (the scan shift on ``5_route.odb``, which has the same netlist). The whole sign-off run in one piece, the IR, RTL match and gate simulation checks, and the hand-off views had not completed when this record was written.
+The routed database of run 010 was taken through the final stage and the GDS (commit 8395898), and sign-off was run on it in groups, each with ``--only`` and a folder of its own, so that the timing and deck results came in while the other groups ran. The project's own checks ran on ``6_final.odb`` with the flow's ``6_final.spef`` (the scan shift on ``5_route.odb``, which has the same netlist). The whole sign-off run in one piece, the RTL match and gate simulation checks, and the hand-off views had not completed when this record was written.
 
 Tool output
 -----------
@@ -35,6 +35,9 @@ The logic, layout and deck groups::
            note: the deck ran on 80 of the die's 400 windows; --seed draws others
    PASS  power        5 of 5 items passed, 586 s
    PASS  equiv        6 of 6 items passed, 96 s
+   FAIL  ir           1 of 2 items passed, 971 s
+           fail drop/VSS: 5.7557 % (at most 3), 40.3 mV at u_snapshot.u_bank_2.u_macro (11.816, 24.456)
+   figures: power_mw=80.993
 
 The clock script with the flow's SPEF, at SS and FF::
 
@@ -94,4 +97,4 @@ Figures
 Decision
 --------
 
-Each miss is listed in signoff/pending. The next step is an ECO stage on the routed database that repairs setup in func mode, hold in shift mode and the slews, followed by the whole sign-off run, the hand-off views and ``make signoff`` from a clean checkout.
+The VSS drop of 5.76% lies at the snapshot bank in the south-west corner, the farthest point from the assumed VSS bumps, and has not been analysed further. Each miss is listed in signoff/pending. The next step is an ECO stage on the routed database that repairs setup in func mode, hold in shift mode and the slews, followed by the whole sign-off run, the hand-off views and ``make signoff`` from a clean checkout.

@@ -6,7 +6,7 @@ sanderling-hfe is the receive front end of a coherent optical modem. It captures
 
 ## Status
 
-The design has been routed to a GDS at full size, and the RTL is frozen. It is not signed off. Sign-off has been run on the routed design in groups, not yet as one whole run: setup misses by 18 ps on 9 endpoints at SS, hold misses in shift mode on the ADC FIFO's synchronizer inputs, and 47 pins miss their slew limit. Every miss is listed in signoff/pending. The figures below come from commit 8395898 (RTL, constraints and flow) and the runs named in the table. The bench, coverage and mutant figures come from the commit that adds this README.
+The design has been routed to a GDS at full size, and the RTL is frozen. It is not signed off. Sign-off has been run on the routed design in groups, not yet as one whole run: setup misses by 18 ps on 9 endpoints at SS, hold misses in shift mode on the ADC FIFO's synchronizer inputs, and 47 pins miss their slew limit. The VSS drop at one corner bank is 5.76% against 3%. Every miss is listed in signoff/pending. The figures below come from commit 8395898 (RTL, constraints and flow) and the runs named in the table. The bench, coverage and mutant figures come from the commit that adds this README.
 
 CANCEL_TAPS is 1. The first synthesis of the complete RTL counted 104,172 logic cells at CANCEL_TAPS = 1 and 130,275 at 2 (run 003), against a plan of about 50,000, so 1 is the value that comes nearest. The units other than the cancellers hold about 77,000 logic cells by themselves: the detector and the two half-band decimators are each two to three times their estimates. The current RTL gives 102,207 logic cells and 112,334 standard cells after the clock tree stage (run 009).
 
@@ -27,10 +27,10 @@ RTL freeze is declared from this commit, with the outline fixed at a die of 243.
 | clk_cfg balanced to clk_core | plan: within 30 ps | 6.1 ps at SS | run 011 |
 | Hold buffers | under 8% of cell area | 3.17% (4,557 cells) | run 011 |
 | SLVT cells | at most 25% | 19.3% | run 011 |
-| Static IR drop per rail | at most 3% | not complete at this commit | |
+| Static IR drop per rail | at most 3% | VSS 5.76% at the south-west snapshot bank, VDD met, at 81.0 mW | run 011 |
 | Router violations, overflow | none | none | run 010 |
 | DRC (80 of 400 windows), LVS, routing (no open, short or rule marker), macros, placement, grid, power, equivalence, size, structure, crossings, clocks, SDC, constrained, exceptions, corners, parasitics | pass | pass | run 011 |
-| IR drop, RTL match, gate simulation | pass | not complete at this commit | |
+| RTL match, gate simulation | pass | not complete at this commit | |
 | Scan shift through every chain of the routed netlist | pass | pass (8 chains of 970 or 971 flops, 6 lockup latches) | run 011 |
 | Outline | 1.6:1 at 52% | 243.648 x 152.550 um die, 52.03% at the floorplan, 54.1% routed | runs 006, 011 |
 | Logic cells at first synthesis | about 50,000 (estimate) | 104,172 at CANCEL_TAPS = 1 | run 003 |
@@ -39,8 +39,9 @@ RTL freeze is declared from this commit, with the outline fixed at a die of 243.
 
 ## Open items
 
-- The whole sign-off run has not been made in one piece. The timing, logic, layout and deck groups were run separately on the routed design (run 011), and the IR, RTL match, gate simulation, goals and record checks had not completed at this commit. The DRC deck ran on 80 of the die's 400 windows, as sign-off draws them. ``make views`` and ``make signoff`` from a clean checkout have not run.
+- The whole sign-off run has not been made in one piece. The timing, logic, layout and deck groups were run separately on the routed design (run 011), and the RTL match, gate simulation, goals and record checks had not completed at this commit. The DRC deck ran on 80 of the die's 400 windows, as sign-off draws them. ``make views`` and ``make signoff`` from a clean checkout have not run.
 - Setup in func mode misses by 18.1 ps on 9 endpoints at SS (run 011). The repair after global routing is skipped because its ``repair_design`` took about 40 ms a net (run 010), and the ECO stage on the routed database that should repair what is left does not exist yet.
+- Static IR drop on VSS is 5.76% (40.3 mV) at the snapshot bank in the south-west corner at 81.0 mW, against 3% (run 011). VDD meets its limit.
 - Hold in shift mode misses by up to 83.7 ps on the ADC FIFO's Gray pointer and acknowledge paths into their synchronizers (run 011). In shift mode clk_scan clocks both trees, which lie about 90 ps apart, and the flow repairs hold in func mode only, where these paths are false for hold.
 - The SRAM clock pins miss their window of 0 to 30 ps early by up to 5.8 ps at SS and 11.4 ps at FF after routing (run 011), because the drive of the SRAM clock buffer does the fine step and the drives scale differently over the corners.
 - The clock script leaves the clock gates' own clock pins out of skew and insertion, since each is a node of its tree ahead of its registers. With them, clk_core spans 140 ps.
