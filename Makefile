@@ -152,10 +152,11 @@ $(STAMPS)/final-$(FINAL_HASH): | $(STAMPS)/route-$(ROUTE_HASH)
 gds: final
 
 # Whole sign-off run and the project's own checks on the routed design. Both run, and
-# either one failing fails the target.
+# either one failing fails the target. The run writes its figures to runs/signoff.csv.
+SIGNOFF_JOBS ?= 8
 signoff: final views
 	mkdir -p build/signoff; status=0; \
-	signoff run signoff/hfe.toml | tee build/signoff/hfe.txt || status=1; \
+	signoff run signoff/hfe.toml --record -j $(SIGNOFF_JOBS) | tee build/signoff/hfe.txt || status=1; \
 	bash scripts/own_checks.sh || status=1; \
 	exit $$status
 
