@@ -187,23 +187,23 @@ Power grid
      - straps in the gaps between bands
    * - M8
      - horizontal
-     - 1.6
-     - 12.288
+     - 2.0
+     - 6.144
      - straps
    * - M9
      - vertical
-     - 1.6
-     - 12.288
+     - 2.0
+     - 6.144
      - straps and the block's supply pins
 
-The M7, M8 and M9 straps come in VDD and VSS pairs one band period (3.072 um) apart, and the pair repeats every four periods. Each M7 strap is centred on the 17th of the 32 tracks between two bands, 0.80 um clear of the band to its west and 0.74 um clear of the band to its east, so the via stacks from M8 down pass through M7 only between the bands. M9 straps stand over the M7 straps. The macros join the grid through M5 straps of 0.12 um every 2.16 um over their M4 supply pins, connected down to M4 and up to M6. The block's supply pins are the M9 straps.
+The M7, M8 and M9 straps come in VDD and VSS pairs one band period (3.072 um) apart. The M7 pair repeats every four periods and the M8 and M9 pairs every two. The M8 and M9 straps carry the supply sideways from the bumps, and with 1.6 um straps every four periods the static drop on VSS was 5.76% at the south-west snapshot bank (run 011); they are now 2 um wide, the widest that the deck allows (M8.W.5, M9.W.5), with 1.072 um between VDD and VSS. Each M7 strap is centred on the 17th of the 32 tracks between two bands, 0.80 um clear of the band to its west and 0.74 um clear of the band to its east, so the via stacks from M8 down pass through M7 only between the bands. Every second M9 pair stands over an M7 pair. The macros join the grid through M5 straps of 0.12 um every 2.16 um over their M4 supply pins, connected down to M4 and up to M6. The block's supply pins are the M9 straps.
 
 pdngen's default via arrays break the spacing rules of the sign-off deck above M6, so ``flow/pdn.tcl`` sets the cut pitch of the M6-M7 vias to 0.078 um and of the M8-M9 vias to 0.114 um. The V6 and V7 cuts then stand 46 nm apart and the V8 cuts 74 nm.
 
 Feed points for IR analysis
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Until the modem top fixes the position of the block, its bumps are taken to lie on a 50 um grid for each rail counted from the block origin, VDD at (25 + 50i, 25 + 50j) um and VSS at (50 + 50i, 50 + 50j) um. A bump feeds the M9 straps of its net under a 16 um pad. ``floorplan.json`` lists the feed points (24 for each net), which go into the ``[power]`` section of ``signoff/hfe.toml`` as ``sources.VDD`` and ``sources.VSS``. The VDD bump at (25, 25) um, for example, gives ``["M9", 18.448, 25.0]`` and ``["M9", 30.736, 25.0]``.
+Until the modem top fixes the position of the block, its bumps are taken to lie on a 50 um grid for each rail counted from the block origin, VDD at (25 + 50i, 25 + 50j) um and VSS at (50 + 50i, 50 + 50j) um. A bump feeds the M9 straps of its net under a 16 um pad. ``floorplan.json`` lists the feed points (42 for VDD and 36 for VSS), which go into the ``[power]`` section of ``signoff/hfe.toml`` as ``sources.VDD`` and ``sources.VSS``; ``scripts/feed_points.py --print`` prints them, and CI compares the two. The VDD bump at (25, 25) um, for example, gives ``["M9", 18.448, 25.0]``, ``["M9", 24.592, 25.0]`` and ``["M9", 30.736, 25.0]``.
 
 Running the floorplan
 ---------------------

@@ -29,7 +29,12 @@ BAND_TRACKS = 16
 BAND_SHARE = 3
 STRAP_PERIODS = 4
 M7_STRAP_UM = 0.544
-TOP_STRAP_UM = 1.6
+# M8 and M9 carry the supply sideways from the bumps, and their drop set the
+# block's static IR drop (5.8% on VSS with 1.6 um straps every four periods,
+# run 011). The deck allows 2 um at most (M8.W.5, M9.W.5), so the straps are
+# 2 um wide and repeat every two periods, 2.5 times the metal of each rail.
+TOP_STRAP_PERIODS = 2
+TOP_STRAP_UM = 2.0
 BUMP_PITCH_UM = 50.0
 BUMP_PAD_UM = 16.0
 
@@ -242,6 +247,7 @@ def plan_bands(outline, tracks, database):
 def plan_straps(outline, bands):
     period = bands["period"]
     pitch = STRAP_PERIODS * period
+    top_pitch = TOP_STRAP_PERIODS * period
     core_x0, core_y0, core_x1, core_y1 = outline["core"]
     m7_width = round(M7_STRAP_UM * 1000)
     top_width = round(TOP_STRAP_UM * 1000)
@@ -265,17 +271,19 @@ def plan_straps(outline, bands):
         "top_width": top_width,
         "m9_offset": first - core_x0,
         "m9_spacing": period - top_width,
-        "power_centers": [center for center in gap_centers if (center - first) % pitch == 0],
-        "ground_centers": [center for center in gap_centers if (center - first - period) % pitch == 0],
+        "top_pitch": top_pitch,
+        "power_centers": [center for center in gap_centers if (center - first) % top_pitch == 0],
+        "ground_centers": [center for center in gap_centers if (center - first - period) % top_pitch == 0],
     }
     core_height = core_y1 - core_y0
-    pairs = (core_height - period - top_width) // pitch + 1
-    m8_offset = (core_height - (pairs - 1) * pitch - period) // 2
+    pairs = (core_height - period - top_width) // top_pitch + 1
+    m8_offset = (core_height - (pairs - 1) * top_pitch - period) // 2
     vertical.update(m8_offset=m8_offset, m8_spacing=period - top_width,
-                    m8_power=[core_y0 + m8_offset + index * pitch for index in range(pairs)])
+                    m8_power=[core_y0 + m8_offset + index * top_pitch for index in range(pairs)])
     vertical["m8_ground"] = [center + period for center in vertical["m8_power"]]
-    print(f"straps: M7 {um(m7_width)} um and M8/M9 {um(top_width)} um at a pitch of {um(pitch)} um "
-          f"({STRAP_PERIODS} band periods), VDD and VSS one period apart")
+    print(f"straps: M7 {um(m7_width)} um at a pitch of {um(pitch)} um ({STRAP_PERIODS} band periods), "
+          f"M8/M9 {um(top_width)} um at a pitch of {um(top_pitch)} um ({TOP_STRAP_PERIODS} band periods), "
+          f"VDD and VSS one period apart")
     return vertical
 
 
@@ -426,6 +434,7 @@ def write_outputs(directory, plan):
         f"set ::hfe_floorplan(m7_offset) {um(straps['m7_offset'])}",
         f"set ::hfe_floorplan(m7_spacing) {um(straps['m7_spacing'])}",
         f"set ::hfe_floorplan(top_width) {um(straps['top_width'])}",
+        f"set ::hfe_floorplan(top_pitch) {um(straps['top_pitch'])}",
         f"set ::hfe_floorplan(m8_offset) {um(straps['m8_offset'])}",
         f"set ::hfe_floorplan(m8_spacing) {um(straps['m8_spacing'])}",
         f"set ::hfe_floorplan(m9_offset) {um(straps['m9_offset'])}",

@@ -39,10 +39,10 @@ add_pdn_stripe -grid core -layer M7 -width $::hfe_floorplan(m7_width) \
   -spacing $::hfe_floorplan(m7_spacing) -pitch $::hfe_floorplan(strap_pitch) \
   -offset $::hfe_floorplan(m7_offset) -starts_with POWER
 add_pdn_stripe -grid core -layer M8 -width $::hfe_floorplan(top_width) \
-  -spacing $::hfe_floorplan(m8_spacing) -pitch $::hfe_floorplan(strap_pitch) \
+  -spacing $::hfe_floorplan(m8_spacing) -pitch $::hfe_floorplan(top_pitch) \
   -offset $::hfe_floorplan(m8_offset) -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width $::hfe_floorplan(top_width) \
-  -spacing $::hfe_floorplan(m9_spacing) -pitch $::hfe_floorplan(strap_pitch) \
+  -spacing $::hfe_floorplan(m9_spacing) -pitch $::hfe_floorplan(top_pitch) \
   -offset $::hfe_floorplan(m9_offset) -starts_with POWER
 
 # Connect the layers

@@ -65,6 +65,10 @@ step early signoff_partial "$out/early" --early "$placed"
 step floorplan openroad -python scripts/check_floorplan.py --odb "$placed"
 step floorplan_fault bash tests/check_floorplan_test.sh "$(pwd)/$placed"
 
+# IR feed points of the sign-off configuration against the floorplan's bumps
+step feed_points python3 scripts/feed_points.py
+step feed_points_fault bash tests/feed_points_test.sh
+
 echo "${passed} passed, ${failed} failed"
 if [ "$failed" -ne 0 ]; then
   echo "failed: ${failures[*]}"

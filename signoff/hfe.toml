@@ -103,57 +103,88 @@ reason = "scan flops are swapped in after synthesis and the chains are stitched 
 
 # IR feed points
 # Each assumed bump of the modem top feeds the M9 straps of its net under its
-# pad. flow/floorplan.py lists these points in floorplan.json.
+# pad. flow/floorplan.py lists these points in floorplan.json, and
+# scripts/feed_points.py --print prints them as below (CI compares the two).
 [power]
 sources.VDD = [
-  ["M9", 18.448, 25.0],
-  ["M9", 30.736, 25.0],
-  ["M9", 67.6, 25.0],
-  ["M9", 79.888, 25.0],
-  ["M9", 116.752, 25.0],
-  ["M9", 129.04, 25.0],
-  ["M9", 178.192, 25.0],
-  ["M9", 227.344, 25.0],
-  ["M9", 18.448, 75.0],
-  ["M9", 30.736, 75.0],
-  ["M9", 67.6, 75.0],
-  ["M9", 79.888, 75.0],
-  ["M9", 116.752, 75.0],
-  ["M9", 129.04, 75.0],
-  ["M9", 178.192, 75.0],
-  ["M9", 227.344, 75.0],
-  ["M9", 18.448, 125.0],
-  ["M9", 30.736, 125.0],
-  ["M9", 67.6, 125.0],
-  ["M9", 79.888, 125.0],
-  ["M9", 116.752, 125.0],
-  ["M9", 129.04, 125.0],
-  ["M9", 178.192, 125.0],
-  ["M9", 227.344, 125.0],
+  ["M9", 18.448, 25],
+  ["M9", 24.592, 25],
+  ["M9", 30.736, 25],
+  ["M9", 67.6, 25],
+  ["M9", 73.744, 25],
+  ["M9", 79.888, 25],
+  ["M9", 116.752, 25],
+  ["M9", 122.896, 25],
+  ["M9", 129.04, 25],
+  ["M9", 172.048, 25],
+  ["M9", 178.192, 25],
+  ["M9", 221.2, 25],
+  ["M9", 227.344, 25],
+  ["M9", 233.488, 25],
+  ["M9", 18.448, 75],
+  ["M9", 24.592, 75],
+  ["M9", 30.736, 75],
+  ["M9", 67.6, 75],
+  ["M9", 73.744, 75],
+  ["M9", 79.888, 75],
+  ["M9", 116.752, 75],
+  ["M9", 122.896, 75],
+  ["M9", 129.04, 75],
+  ["M9", 172.048, 75],
+  ["M9", 178.192, 75],
+  ["M9", 221.2, 75],
+  ["M9", 227.344, 75],
+  ["M9", 233.488, 75],
+  ["M9", 18.448, 125],
+  ["M9", 24.592, 125],
+  ["M9", 30.736, 125],
+  ["M9", 67.6, 125],
+  ["M9", 73.744, 125],
+  ["M9", 79.888, 125],
+  ["M9", 116.752, 125],
+  ["M9", 122.896, 125],
+  ["M9", 129.04, 125],
+  ["M9", 172.048, 125],
+  ["M9", 178.192, 125],
+  ["M9", 221.2, 125],
+  ["M9", 227.344, 125],
+  ["M9", 233.488, 125],
 ]
 sources.VSS = [
-  ["M9", 46.096, 50.0],
-  ["M9", 58.384, 50.0],
-  ["M9", 95.248, 50.0],
-  ["M9", 107.536, 50.0],
-  ["M9", 144.4, 50.0],
-  ["M9", 156.688, 50.0],
-  ["M9", 193.552, 50.0],
-  ["M9", 205.84, 50.0],
-  ["M9", 46.096, 100.0],
-  ["M9", 58.384, 100.0],
-  ["M9", 95.248, 100.0],
-  ["M9", 107.536, 100.0],
-  ["M9", 144.4, 100.0],
-  ["M9", 156.688, 100.0],
-  ["M9", 193.552, 100.0],
-  ["M9", 205.84, 100.0],
-  ["M9", 46.096, 150.0],
-  ["M9", 58.384, 150.0],
-  ["M9", 95.248, 150.0],
-  ["M9", 107.536, 150.0],
-  ["M9", 144.4, 150.0],
-  ["M9", 156.688, 150.0],
-  ["M9", 193.552, 150.0],
-  ["M9", 205.84, 150.0],
+  ["M9", 46.096, 50],
+  ["M9", 52.24, 50],
+  ["M9", 58.384, 50],
+  ["M9", 95.248, 50],
+  ["M9", 101.392, 50],
+  ["M9", 107.536, 50],
+  ["M9", 144.4, 50],
+  ["M9", 150.544, 50],
+  ["M9", 156.688, 50],
+  ["M9", 193.552, 50],
+  ["M9", 199.696, 50],
+  ["M9", 205.84, 50],
+  ["M9", 46.096, 100],
+  ["M9", 52.24, 100],
+  ["M9", 58.384, 100],
+  ["M9", 95.248, 100],
+  ["M9", 101.392, 100],
+  ["M9", 107.536, 100],
+  ["M9", 144.4, 100],
+  ["M9", 150.544, 100],
+  ["M9", 156.688, 100],
+  ["M9", 193.552, 100],
+  ["M9", 199.696, 100],
+  ["M9", 205.84, 100],
+  ["M9", 46.096, 150],
+  ["M9", 52.24, 150],
+  ["M9", 58.384, 150],
+  ["M9", 95.248, 150],
+  ["M9", 101.392, 150],
+  ["M9", 107.536, 150],
+  ["M9", 144.4, 150],
+  ["M9", 150.544, 150],
+  ["M9", 156.688, 150],
+  ["M9", 193.552, 150],
+  ["M9", 199.696, 150],
+  ["M9", 205.84, 150],
 ]
