@@ -47,6 +47,7 @@ GLOBAL_PLACE_INPUTS := flow/scan_stitch.tcl
 PLACE_INPUTS        :=
 CTS_INPUTS          := flow/pre_cts.tcl flow/post_cts.tcl
 ROUTE_INPUTS        :=
+ECO_INPUTS          := flow/eco.tcl constraints/func.sdc constraints/shift.sdc
 FINAL_INPUTS        := flow/pre_final.tcl
 
 # Stage stamps are named by a hash of the input contents and the previous stage's hash,
@@ -65,13 +66,14 @@ GLOBAL_PLACE_HASH := $(call stage_hash,$(FLOORPLAN_HASH),$(call section,Placemen
 PLACE_HASH        := $(call stage_hash,$(GLOBAL_PLACE_HASH),true,$(PLACE_INPUTS))
 CTS_HASH          := $(call stage_hash,$(PLACE_HASH),$(call section,Clock tree,Routing),$(CTS_INPUTS))
 ROUTE_HASH        := $(call stage_hash,$(CTS_HASH),$(call section,Routing,Final),$(ROUTE_INPUTS))
-FINAL_HASH        := $(call stage_hash,$(ROUTE_HASH),$(call section,Final,),$(FINAL_INPUTS))
+ECO_HASH          := $(call stage_hash,$(ROUTE_HASH),$(call section,ECO,),$(ECO_INPUTS))
+FINAL_HASH        := $(call stage_hash,$(ROUTE_HASH),$(call section,Final,ECO),$(FINAL_INPUTS))
 
 check_inputs = missing="$(filter-out $(wildcard $(1)),$(1))"; \
 	if [ -n "$$missing" ]; then echo "Missing flow inputs: $$missing"; exit 1; fi
 forget = rm -f $(foreach stage,$(1),$(STAMPS)/$(stage)-*)
 
-.PHONY: synth floorplan global_place place cts route final gds signoff own-checks views ci-flow ci xcheck reports clean
+.PHONY: synth floorplan global_place place cts route eco final gds signoff own-checks views ci-flow ci xcheck reports clean
 
 synth: $(STAMPS)/synth-$(SYNTH_HASH)
 floorplan: $(STAMPS)/floorplan-$(FLOORPLAN_HASH)
@@ -79,12 +81,13 @@ global_place: $(STAMPS)/global_place-$(GLOBAL_PLACE_HASH)
 place: $(STAMPS)/place-$(PLACE_HASH)
 cts: $(STAMPS)/cts-$(CTS_HASH)
 route: $(STAMPS)/route-$(ROUTE_HASH)
+eco: $(STAMPS)/eco-$(ECO_HASH)
 final: $(STAMPS)/final-$(FINAL_HASH)
 
 # Synthesis
 $(STAMPS)/yosys-$(YOSYS_HASH):
 	@$(call check_inputs,$(YOSYS_INPUTS))
-	$(call forget,yosys synth floorplan global_place place cts route final)
+	$(call forget,yosys synth floorplan global_place place cts route eco final)
 	mkdir -p $$(readlink -m $(WORK_HOME))
 	$(ORFS) clean_synth
 	$(ORFS) do-yosys-canonicalize do-yosys
@@ -95,7 +98,7 @@ $(STAMPS)/yosys-$(YOSYS_HASH):
 # reads the original file instead.
 $(STAMPS)/synth-$(SYNTH_HASH): | $(STAMPS)/yosys-$(YOSYS_HASH)
 	@$(call check_inputs,$(SYNTH_INPUTS))
-	$(call forget,synth floorplan global_place place cts route final)
+	$(call forget,synth floorplan global_place place cts route eco final)
 	cp constraints/func.sdc $(RESULTS_DIR)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 	cp constraints/func.sdc $(RESULTS_DIR)/1_synth.sdc
@@ -104,7 +107,7 @@ $(STAMPS)/synth-$(SYNTH_HASH): | $(STAMPS)/yosys-$(YOSYS_HASH)
 # Outline, macros, taps and grid
 $(STAMPS)/floorplan-$(FLOORPLAN_HASH): | $(STAMPS)/synth-$(SYNTH_HASH)
 	@$(call check_inputs,$(FLOORPLAN_INPUTS))
-	$(call forget,floorplan global_place place cts route final)
+	$(call forget,floorplan global_place place cts route eco final)
 	openroad -no_splash -exit -python flow/floorplan.py --odb $(RESULTS_DIR)/1_synth.odb --output build/floorplan
 	$(ORFS) clean_floorplan
 	$(ORFS) do-floorplan
@@ -113,7 +116,7 @@ $(STAMPS)/floorplan-$(FLOORPLAN_HASH): | $(STAMPS)/synth-$(SYNTH_HASH)
 # Global placement and pins
 $(STAMPS)/global_place-$(GLOBAL_PLACE_HASH): | $(STAMPS)/floorplan-$(FLOORPLAN_HASH)
 	@$(call check_inputs,$(GLOBAL_PLACE_INPUTS))
-	$(call forget,global_place place cts route final)
+	$(call forget,global_place place cts route eco final)
 	$(ORFS) clean_place
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	touch $@
@@ -121,14 +124,14 @@ $(STAMPS)/global_place-$(GLOBAL_PLACE_HASH): | $(STAMPS)/floorplan-$(FLOORPLAN_H
 # Resizing and detailed placement
 $(STAMPS)/place-$(PLACE_HASH): | $(STAMPS)/global_place-$(GLOBAL_PLACE_HASH)
 	@$(call check_inputs,$(PLACE_INPUTS))
-	$(call forget,place cts route final)
+	$(call forget,place cts route eco final)
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	touch $@
 
 # Clock tree and timing repair
 $(STAMPS)/cts-$(CTS_HASH): | $(STAMPS)/place-$(PLACE_HASH)
 	@$(call check_inputs,$(CTS_INPUTS))
-	$(call forget,cts route final)
+	$(call forget,cts route eco final)
 	$(ORFS) clean_cts
 	$(ORFS) do-cts
 	touch $@
@@ -136,9 +139,18 @@ $(STAMPS)/cts-$(CTS_HASH): | $(STAMPS)/place-$(PLACE_HASH)
 # Global and detailed routing
 $(STAMPS)/route-$(ROUTE_HASH): | $(STAMPS)/cts-$(CTS_HASH)
 	@$(call check_inputs,$(ROUTE_INPUTS))
-	$(call forget,route final)
+	$(call forget,route eco final)
 	$(ORFS) clean_route
 	$(ORFS) do-route
+	touch $@
+
+# Repair of the routed design in both modes. It reads the router's database
+# (5_3_fillcell.odb) and writes 5_4_eco.odb and 5_4_eco.sdc. The final stage
+# does not read them yet, since the stage has not yet run through its routing.
+$(STAMPS)/eco-$(ECO_HASH): | $(STAMPS)/route-$(ROUTE_HASH)
+	@$(call check_inputs,$(ECO_INPUTS))
+	$(call forget,eco)
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	touch $@
 
 # Final report and GDS

@@ -32,6 +32,9 @@ You run every target from the root of the repository. A target runs the stages b
    * - ``make route``
      - global and detailed routing
      - ``5_route.odb``
+   * - ``make eco``
+     - repair of the routed design in both modes, with its routing
+     - ``5_4_eco.odb``
    * - ``make final``
      - final report, GDS
      - ``6_final.odb``, ``6_final.gds``
@@ -87,6 +90,8 @@ Each stage leaves a stamp file in ``build/flow/stamps/<variant>``. The stamp is 
      - the clock tree section of ``flow/config.mk``, ``flow/pre_cts.tcl``, ``flow/post_cts.tcl``
    * - Routing
      - the routing section of ``flow/config.mk``
+   * - ECO
+     - the ECO section of ``flow/config.mk``, ``flow/eco.tcl``, ``constraints/func.sdc``, ``constraints/shift.sdc``
    * - Final
      - the final section of ``flow/config.mk``, ``flow/pre_final.tcl``
 
@@ -195,6 +200,18 @@ Routing and final stage
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Signals route on M2 to M7 and clocks on M4 to M7, with the platform's layer adjustment of 0.25. The M7 bands are routing blockages from the floorplan on, so no wire enters them. The repair after global routing is skipped (``SKIP_INCREMENTAL_REPAIR = 1``), because its ``repair_design`` took about 40 ms a net on this block, over an hour in all, and had changed no net after the first 38,000. ``flow/pre_final.tcl`` (``PRE_FINAL_REPORT_TCL``) gives M8 and M9 the resistance of the extraction rules, 8.4e-3 and 8.9e-3 ohm per square, because the platform leaves them at zero and the drop analysis of the final report stops on it (PSM-0021).
+
+Repair of the routed design (ECO)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stock flow repairs one mode, on estimated wires. ``flow/eco.tcl`` reads the router's database (``5_3_fillcell.odb``) and times it in both of sign-off's modes at once, func and shift, each at the slow and fast corners, on wires extracted from the routed layout with the platform's extraction rules. OpenSTA holds each mode's constraints apart (``read_sdc -mode``). The shift mode is read without its port budgets, because reading them stopped OpenSTA in a trial (ORD-2018). The repair needs only that mode's register paths, the scan chains and the synchronizer inputs, and sign-off times the ports in both modes. The stage then does the following.
+
+#. It opens an incremental global route and sizes each SRAM clock buffer from BUFx4f to BUFx24, for an SRAM clock pin 0 to 30 ps ahead of the mean clk_core register arrival at both corners, since the clock tree stage tuned them on estimated wires at the slow corner alone.
+#. It repairs slew and capacitance with 10% margin, setup in func mode with 10 ps, and hold in every scene with 15 ps. The hold repair is what reaches the shift mode, where the ADC FIFO synchronizer inputs missed hold: the tree of clk_adc is about 90 ps earlier than that of clk_core, and only the shift mode clocks both from one clock.
+#. It legalizes the new and resized cells with every other cell locked, takes the wires off each net whose pins changed or moved, and routes those nets again, globally and in detail.
+#. It places the fillers again, connects the supplies, extracts the result and reports the slack of each scene in ``logs/.../5_4_eco.log``.
+
+The stage writes ``5_4_eco.odb`` and ``5_4_eco.sdc`` and leaves the router's database in place, so it can run again from it. Note that the final stage still reads the router's ``5_route.odb``, because the ECO stage has not yet run through its routing on this design (run 013).
 
 Reports
 -------

@@ -90,3 +90,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # The platform gives M8 and M9 no resistance, which stops the drop analysis of
 # the final report, so flow/pre_final.tcl sets them.
 export PRE_FINAL_REPORT_TCL = $(FLOW_ROOT)/flow/pre_final.tcl
+# ECO
+# flow/eco.tcl repairs the routed design in func and shift modes at once, on
+# the extracted wires: slew and capacitance with 10% margin, setup with 10 ps
+# and hold with 15 ps.
+export HFE_SHIFT_SDC        = $(FLOW_ROOT)/constraints/shift.sdc
+export HFE_ECO_SLEW_MARGIN  = 10
+export HFE_ECO_SETUP_MARGIN = 10
+export HFE_ECO_HOLD_MARGIN  = 15

@@ -15,3 +15,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 009-sram-clock-taps,2026-12-21,8395898,cts,0.0,0,17.1,,,14641.2,112334,SRAM pins 33 early to 4 late at SS; skew 49 ps; 312 buffers on scan_en; hold cells 3.17%; SLVT 19.3%
 010-first-route,2026-12-21,8395898,global_route,-36.9,-2567,,0,,,,no incremental repair; detailed routing at 26261 violations after its first pass
 011-first-signoff,2026-12-21,8395898,signoff,-18.1,-87.6,-83.7,0,0,14641.2,112334,routed and extracted; func hold met at SS TT FF; shift hold -83.7 ps on ADC FIFO synchronizer inputs; 47 slew misses; DRC on 80 of 400 windows
+012-top-straps,2026-12-21,8395898,ir,,,,,,,,static drop of run 011's database with M8 and M9 resistance scaled: VSS 5.76% as built; 2.97% at 2.5 times the top metal; 0.68% with ideal top layers
+013-eco-trial,2026-12-22,8395898,eco_place,7.1,0,-21.5,,,,,ECO repair before routing on run 010's database: func setup met; shift hold -14.4 ps at SS and -21.5 at FF on 7 synchronizer inputs; 130 hold buffers; not routed
