@@ -196,7 +196,7 @@ Power grid
      - 6.144
      - straps and the block's supply pins
 
-The M7, M8 and M9 straps come in VDD and VSS pairs one band period (3.072 um) apart. The M7 pair repeats every four periods and the M8 and M9 pairs every two. The M8 and M9 straps carry the supply sideways from the bumps, and with 1.6 um straps every four periods the static drop on VSS was 5.76% at the south-west snapshot bank (run 011); they are now 2 um wide, the widest that the deck allows (M8.W.5, M9.W.5), with 1.072 um between VDD and VSS. Each M7 strap is centred on the 17th of the 32 tracks between two bands, 0.80 um clear of the band to its west and 0.74 um clear of the band to its east, so the via stacks from M8 down pass through M7 only between the bands. Every second M9 pair stands over an M7 pair. The macros join the grid through M5 straps of 0.12 um every 2.16 um over their M4 supply pins, connected down to M4 and up to M6. The block's supply pins are the M9 straps.
+The M7, M8 and M9 straps come in VDD and VSS pairs one band period (3.072 um) apart. The M7 pair repeats every four periods and the M8 and M9 pairs every two. The M8 and M9 straps carry the supply sideways from the bumps, and with 1.6 um straps every four periods the static drop on VSS was 5.76% at the south-west snapshot bank (run 011); they are now 2 um wide, the widest that the deck allows (M8.W.5, M9.W.5), with 1.072 um between VDD and VSS, and the drop is 1.70% on VDD and 1.64% on VSS (run 014). Each M7 strap is centred on the 17th of the 32 tracks between two bands, 0.80 um clear of the band to its west and 0.74 um clear of the band to its east, so the via stacks from M8 down pass through M7 only between the bands. Every second M9 pair stands over an M7 pair. The macros join the grid through M5 straps of 0.12 um every 2.16 um over their M4 supply pins, connected down to M4 and up to M6. The block's supply pins are the M9 straps.
 
 pdngen's default via arrays break the spacing rules of the sign-off deck above M6, so ``flow/pdn.tcl`` sets the cut pitch of the M6-M7 vias to 0.078 um and of the M8-M9 vias to 0.114 um. The V6 and V7 cuts then stand 46 nm apart and the V8 cuts 74 nm.
 

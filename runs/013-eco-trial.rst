@@ -93,7 +93,14 @@ The SRAM clock buffers were sized at both corners:
 
 Seven of the eight lie inside the window of 0 to 30 ps early at both corners; buffer 6 stays 6.3 ps late at FF with every drive, since its tap is late. The sizing took about 200 s a buffer, because each trial drive retimes the clock network.
 
-repair_design found one slew violation, while sign-off counts 47: the resizer leaves nets under case analysis alone, and scan_mode is held in both modes. The stage now frees scan_mode for that repair; the second trial checks it. The clock inputs of the three clock multiplexers (up to 329 ps at SS) are clock nets, which repair_design does not buffer.
+repair_design found one slew violation, while sign-off counts 47: the resizer leaves nets under case analysis alone, and scan_mode is held in both modes. The stage now frees scan_mode for that repair.
+
+Second trial
+------------
+
+With scan_mode free, repair_design found three nets over their limit, resized one cell and inserted six buffers, and the stage's report then listed no pin over its slew limit at either corner. Freeing scan_mode also made the clk_scan port nets data nets in func mode, so their buffering moved the shift-mode arrivals of the three trees against each other. Setup and func hold came out as in the first trial (7.1 ps; 36.6 and 15.5 ps). Shift hold was met at SS (3.0 ps) and missed at FF by 35.8 ps (TNS -565.2 ps) on the same synchronizer inputs and on ten read-data flops of the ADC FIFO, after 140 hold buffers. 857 nets lost their wires, 335 of them new.
+
+The shift-mode hold misses come from the skew between the clk_adc and clk_core trees behind clk_scan, which the 300 ps bounds of the crossings leave too little room to pad. Balancing clk_adc to clk_core at its root in the clock tree stage, as clk_cfg already is, is the fix for the next run.
 
 Not done
 --------

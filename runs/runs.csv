@@ -17,3 +17,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 011-first-signoff,2026-12-21,8395898,signoff,-18.1,-87.6,-83.7,0,0,14641.2,112334,routed and extracted; func hold met at SS TT FF; shift hold -83.7 ps on ADC FIFO synchronizer inputs; 47 slew misses; DRC on 80 of 400 windows
 012-top-straps,2026-12-21,8395898,ir,,,,,,,,static drop of run 011's database with M8 and M9 resistance scaled: VSS 5.76% as built; 2.97% at 2.5 times the top metal; 0.68% with ideal top layers
 013-eco-trial,2026-12-22,8395898,eco_place,7.1,0,-21.5,,,,,ECO repair before routing on run 010's database: func setup met; shift hold -14.4 ps at SS and -21.5 at FF on 7 synchronizer inputs; 130 hold buffers; not routed
+014-clean-rebuild,2026-12-22,9cdd264,signoff,-16.8,-34.3,-102.1,0,0,14633.9,112272,clean checkout to GDS and the whole sign-off run: SIGNOFF FAIL on rtl (register names) and a stale ir row; IR 1.70% VDD and 1.64% VSS; shift hold -102.1 ps; 9 slew misses; DRC on 80 of 400 windows
