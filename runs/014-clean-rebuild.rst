@@ -58,7 +58,7 @@ The placement came out differently from run 010 although only the floorplan's to
 Project checks
 --------------
 
-Run by ``make signoff`` on ``6_final.odb`` with the flow's ``6_final.spef``.
+Run by ``make signoff`` on ``6_final.odb`` with the flow's ``6_final.spef``: 6 passed, 2 failed, so the target ended with an error after 74 minutes, as it should while items are open.
 
 .. list-table::
    :header-rows: 1
@@ -78,6 +78,6 @@ Run by ``make signoff`` on ``6_final.odb`` with the flow's ``6_final.spef``.
    * - abstract
      - PASS: 60 M7 obstructions, none in a band
    * - scan_shift
-     - SCAN_SHIFT_RESULT
+     - PASS: 8 chains of 970 or 971 flops, 6 lockup latches
    * - xcheck
-     - XCHECK_RESULT
+     - PASS

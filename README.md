@@ -31,7 +31,7 @@ RTL freeze is declared from this commit, with the outline fixed at a die of 243.
 | Router violations, overflow | none | none | run 014 |
 | DRC (80 of 400 windows), LVS, routing (no open, short or rule marker), macros, placement, grid, power, equivalence, gate simulation, size, structure, crossings, clocks, SDC, constrained, exceptions, corners, parasitics, goals | pass | pass | run 014 |
 | RTL match | pass | fails on names: 525 of 8,306 registers differ, bits renumbered by synthesis | run 014 |
-| Scan shift through every chain of the routed netlist | pass | pass (8 chains of 970 or 971 flops, 6 lockup latches) | run 011 |
+| Scan shift through every chain of the routed netlist | pass | pass (8 chains of 970 or 971 flops, 6 lockup latches) | run 014 |
 | Outline | 1.6:1 at 52% | 243.648 x 152.550 um die, 52.03% at the floorplan, 54.1% routed | runs 006, 014 |
 | Logic cells at first synthesis | about 50,000 (estimate) | 104,172 at CANCEL_TAPS = 1 | run 003 |
 | Coverage of lines and branches | at least 90% | 99.5%, 98.7% | sign-off coverage check |
