@@ -86,3 +86,8 @@ min = 4.0
 [[goal]]
 figure = "bench_loop_latency_cycles"
 max = 22
+
+# outline fixed at RTL freeze: 243.648 x 152.550 um die, 1.6:1, 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 37169
