@@ -40,7 +40,7 @@ STAMPS      := $(WORK_HOME)/stamps/$(FLOW_VARIANT)
 # Stage inputs
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-YOSYS_INPUTS        := flow/synth.tcl $(RTL_FILES)
+YOSYS_INPUTS        := flow/synth.tcl flow/map_arrays.tcl $(RTL_FILES)
 SYNTH_INPUTS        := constraints/func.sdc flow/scan_swap.tcl
 FLOORPLAN_INPUTS    := flow/floorplan.py flow/macro_place.tcl flow/io_pins.tcl flow/m7_bands.tcl flow/pdn.tcl
 GLOBAL_PLACE_INPUTS := flow/scan_stitch.tcl

@@ -45,6 +45,10 @@ export SYNTH_SCRIPT            = $(FLOW_ROOT)/flow/synth.tcl
 # The stock FAx1/HAxp5 adder map gives slow carry chains at the slow corner, so ABC maps the adders.
 export ADDER_MAP_FILE =
 
+# flow/map_arrays.tcl maps the register arrays to flops before optimization, so
+# that every register keeps its RTL name and bit number.
+export SYNTH_CANONICALIZE_TCL = $(FLOW_ROOT)/flow/map_arrays.tcl
+
 export POST_SYNTH_TCL = $(FLOW_ROOT)/flow/scan_swap.tcl
 
 # Floorplan
