@@ -76,7 +76,10 @@ export CTS_CLUSTER_SIZE       = 30
 export CTS_CLUSTER_DIAMETER   = 60
 export CTS_BUF_DISTANCE       = 80
 export PRE_CTS_TCL            = $(FLOW_ROOT)/flow/pre_cts.tcl
-export SETUP_SLACK_MARGIN     = 10
+# The tree stage repairs setup to 30 ps of estimated slack: in run 014 the
+# detector's fourth-power paths, repaired to 10 ps on estimated wires, lost
+# 27 ps on their routed and extracted wires.
+export SETUP_SLACK_MARGIN     = 30
 
 # Timing is repaired in POST_CTS_TCL, after the SDC has been read again against the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -117,30 +117,67 @@ foreach entry $::hfe_sram_clocks {
 estimate_parasitics -placement
 
 # Tune each SRAM buffer's tap and drive
-# A tree level is about 50 ps, coarser than the 30 ps window. Every buffer is
-# timed at each tap and drive below, all SRAMs at once, and each keeps the
-# setting that brings its pin nearest 15 ps ahead of the register mean.
+# A tree level is about 50 ps, coarser than the 30 ps window, and in run 014
+# three SRAM pins stayed up to 8 ps late on the strongest buffer at the leaf
+# tap. The settings therefore add chains from the upper tap, a small buffer
+# ahead of the SRAM buffer, whose delays fill the step between the two taps.
+# Every buffer is timed at each setting below, all SRAMs at once, and each
+# keeps the setting that brings its pin nearest 15 ps ahead of the register
+# mean.
 set settings {
   {leaf BUFx24_ASAP7_75t_L} {leaf BUFx12_ASAP7_75t_L} {leaf BUFx6f_ASAP7_75t_L}
   {upper BUFx24_ASAP7_75t_L} {upper BUFx12_ASAP7_75t_L} {upper BUFx6f_ASAP7_75t_L} {upper BUFx4f_ASAP7_75t_L}
+  {upper BUFx4f_ASAP7_75t_L BUFx24_ASAP7_75t_L} {upper BUFx2_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+  {upper BUFx4f_ASAP7_75t_L BUFx12_ASAP7_75t_L} {upper BUFx2_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+  {upper BUFx2_ASAP7_75t_L BUFx6f_ASAP7_75t_L} {upper BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 }
 set taps [dict create]
+set pre_buffers [dict create]
+set pre_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set index 0
 foreach entry $sram_buffers {
   lassign $entry name buffer
   set leaf_net [[$buffer findITerm A] getNet]
   set upper [[$leaf_net getFirstOutput] getInst]
   set upper_net [expr { [string match clkbuf_* [$upper getName]] ? [[$upper findITerm A] getNet] : $leaf_net }]
   dict set taps $name [dict create leaf $leaf_net upper $upper_net]
+  set pre [odb::dbInst_create $block $pre_master sram_clock_pre_buffer_$index]
+  set pre_net [odb::dbNet_create $block sram_clock_pre_$index]
+  $pre_net setSigType CLOCK
+  [$pre findITerm Y] connect $pre_net
+  set box [$buffer getBBox]
+  $pre setLocation [$box xMin] [expr { [$box yMin] + 270 }]
+  $pre setPlacementStatus PLACED
+  dict set pre_buffers $name [list $pre $pre_net]
+  incr index
 }
+
+# Connect one SRAM clock buffer for a setting: the tap, then one buffer or a
+# chain of a small buffer and the SRAM buffer
+proc connect_sram_setting { buffer pre pre_net tap_net masters } {
+  set buffer_input [$buffer findITerm A]
+  set pre_input [$pre findITerm A]
+  $buffer_input disconnect
+  $pre_input disconnect
+  if { [llength $masters] == 1 } {
+    $buffer_input connect $tap_net
+    replace_cell [$buffer getName] [lindex $masters 0]
+  } else {
+    $pre_input connect $tap_net
+    replace_cell [$pre getName] [lindex $masters 0]
+    $buffer_input connect $pre_net
+    replace_cell [$buffer getName] [lindex $masters 1]
+  }
+}
+
 set errors [dict create]
 foreach setting $settings {
-  lassign $setting tap master
+  set tap [lindex $setting 0]
+  set masters [lrange $setting 1 end]
   foreach entry $sram_buffers {
     lassign $entry name buffer
-    set buffer_input [$buffer findITerm A]
-    $buffer_input disconnect
-    $buffer_input connect [dict get $taps $name $tap]
-    replace_cell [$buffer getName] $master
+    lassign [dict get $pre_buffers $name] pre pre_net
+    connect_sram_setting $buffer $pre $pre_net [dict get $taps $name $tap] $masters
   }
   estimate_parasitics -placement
   set core_mean [mean_register_arrival clk_core]
@@ -153,12 +190,15 @@ foreach setting $settings {
 foreach entry $sram_buffers {
   lassign $entry name buffer
   lassign [lindex [lsort -real -index 0 [dict get $errors $name]] 0] error setting
-  lassign $setting tap master
-  set buffer_input [$buffer findITerm A]
-  $buffer_input disconnect
-  $buffer_input connect [dict get $taps $name $tap]
-  replace_cell [$buffer getName] $master
-  puts "post_cts: $name clock from the $tap tap through $master"
+  lassign [dict get $pre_buffers $name] pre pre_net
+  set tap [lindex $setting 0]
+  set masters [lrange $setting 1 end]
+  connect_sram_setting $buffer $pre $pre_net [dict get $taps $name $tap] $masters
+  if { [llength $masters] == 1 } {
+    odb::dbInst_destroy $pre
+    odb::dbNet_destroy $pre_net
+  }
+  puts "post_cts: $name clock from the $tap tap through [join $masters { and }]"
 }
 estimate_parasitics -placement
 
@@ -191,6 +231,58 @@ for { set step 0 } { $step < 16 } { incr step } {
     -location $location -buffer_name ${early}_balance_$step -net_name ${early}_balance_$step
   estimate_parasitics -placement
 }
+
+# Balance clk_adc to clk_core in shift mode
+# In shift mode clk_scan drives all three trees through the multiplexers, and
+# the clk_adc tree, a third the size of clk_core's, arrived about 100 ps ahead
+# of it at SS (run 014): every shift path from an ADC FIFO flop into a clk_core
+# flop then missed hold. The delay goes only on the clk_scan branch into the
+# clk_adc multiplexer, so that functional clk_adc insertion and the ADC input
+# timing stay as they are. A probe clock on clk_scan, with scan_mode at 1,
+# gives each domain's mean register arrival in shift mode; buffers go in ahead
+# of the multiplexer's scan input until clk_adc lies within 10 ps of clk_core.
+set domain_pins [dict create]
+foreach clock {clk_adc clk_core} {
+  dict set domain_pins $clock [all_registers -clock $clock -edge_triggered -clock_pins]
+}
+proc mean_pin_arrival { pins } {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr { $total + [get_property $pin arrival_max_rise] }]
+  }
+  return [expr { $total / [llength $pins] }]
+}
+set scan_pin ""
+foreach entry $::hfe_clock_muxes {
+  lassign $entry port mux scan_input
+  if { $port eq "clk_adc" } {
+    set adc_mux $mux
+    set scan_pin "[$mux getName]/$scan_input"
+  }
+}
+if { $scan_pin eq "" } {
+  utl::error FLW 936 "No clk_adc multiplexer was recorded before the trees."
+}
+create_clock -name hfe_shift_probe -period 10000 [get_ports clk_scan]
+set_propagated_clock [get_clocks hfe_shift_probe]
+set_case_analysis 1 [get_ports scan_mode]
+set mux_box [$adc_mux getBBox]
+set mux_location [list [expr { [$mux_box xMin] / 1000.0 }] [expr { [$mux_box yMin] / 1000.0 + 0.27 }]]
+for { set step 0 } { $step < 16 } { incr step } {
+  set gap [expr { [mean_pin_arrival [dict get $domain_pins clk_core]] - [mean_pin_arrival [dict get $domain_pins clk_adc]] }]
+  puts [format "post_cts: shift mode, clk_core mean arrival minus clk_adc %.1f ps" $gap]
+  if { $gap < 10.0 } {
+    break
+  }
+  insert_buffer -load_pins [get_pins $scan_pin] -buffer_cell BUFx4f_ASAP7_75t_L \
+    -location $mux_location -buffer_name adc_scan_delay_$step -net_name adc_scan_delay_$step
+  estimate_parasitics -placement
+}
+if { $gap >= 10.0 || $gap < -15.0 } {
+  utl::warn FLW 935 [format "clk_adc lies %.1f ps from clk_core in shift mode." $gap]
+}
+set_case_analysis 0 [get_ports scan_mode]
+delete_clock [get_clocks hfe_shift_probe]
 
 # Find the scan input load of a net, through buffers
 proc scan_load { net } {
