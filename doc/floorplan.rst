@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-hfe is a rectangle of 1.6:1 with its long side east-west, so that samples enter at the ADC pins on the west edge and leave as baseband on the east edge. The snapshot banks sit in the two west corners, the NCO table banks in the middle band, and polarization X runs along the north half of the block with polarization Y mirrored below it. Clocks and resets enter at the middle of the south edge, and the host and scan ports along the north edge.
+hfe is a rectangle of 1.6:1 with its long side east-west, so that samples enter at the ADC pins on the west edge and leave as baseband on the east edge. The snapshot banks sit in the two west corners and the NCO table banks in the middle band. Both mixers are placed just south of the table banks. The two polarization chains then cross on their way east, and the X canceller ends in the north-east and the Y canceller in the south-east. Clocks and resets enter at the middle of the south edge, and the host and scan ports along the north edge.
 
 The figures in this chapter come from ``flow/floorplan.py`` run on the synthesis result of the base variant (``build/flow/results/asap7/hfe/base/1_synth.odb`` with 7,189 scan flops), and the check results from the placement of that run.
 
@@ -82,25 +82,21 @@ Every macro has its pins on the west edge of its own frame, on M4, with the read
      - R0
      - 131.004, 56.160
 
-The snapshot banks take the west corners because their capture path from the FIFO can take any number of register stages. The south pair is the north pair mirrored about the east-west axis. The table banks sit at mid-height with their group centred at 43.5% of the core width, between the X and Y mixers, and the NCO logic lies east of them, where the loop correction returns from the frequency detector. T1 and T2 stand back to back.
+The snapshot banks take the west corners because their capture path from the FIFO can take any number of register stages. The south pair is the north pair mirrored about the east-west axis. The table banks sit at mid-height with their group centred at 43.5% of the core width. Both mixers are placed in one band just south of them, and the NCO logic between and north of them. T1 and T2 stand back to back.
 
-Each lane's fold and cosine and sine registers belong at mid-height in the lane's channel, so that the X mixer to the north and the Y mixer to the south are reached over the same distance. The read data pins are in the lower part of the bank, so the read data wires are not symmetric:
+The read data pins are in the lower part of each bank, close to the mixer band below, so the table outputs reach the X and Y mixers over short and nearly equal distances. The mean pin-to-pin distances in run 016 are:
 
 .. list-table::
    :header-rows: 1
 
-   * - Path (vertical distance)
-     - Length (um)
-   * - Read data pins (centre) to the lane register at mid-height
-     - 11.9
-   * - Lane register to the centre of the X mixer band
-     - 49.4
-   * - Lane register to the centre of the Y mixer band
-     - 49.4
-   * - Read data pins straight to the X mixer band
-     - 61.3
-   * - Read data pins straight to the Y mixer band
-     - 37.5
+   * - Path
+     - Distance (um)
+   * - Read data pin to the NCO cells that it drives
+     - 15.2
+   * - NCO output to the inputs of the X mixer
+     - 14.5
+   * - NCO output to the inputs of the Y mixer
+     - 12.4
 
 Macro origins are on the manufacturing grid, on the site grid and on the row grid of the core. Every signal pin is also on an M4 track. The pins of a bank flipped north-south (MX, R180) land on tracks only at origins 1.08 um off the 2.16 um pattern of the unflipped banks, so the south snapshot pair stands 1.08 um above the core edge. ``flow/macro_place.tcl`` finds the banks by macro name and instance order, places them with ``place_macro -exact`` and sets them LOCKED, which leaves nothing to the automatic macro placer. Rows are cut 2 um around every bank (MACRO_ROWS_HALO_X and MACRO_ROWS_HALO_Y), and the macro power grid keeps the same halo.
 
@@ -108,6 +104,44 @@ Channels
 ~~~~~~~~
 
 The channels beside the macro pins are 16.2 um wide (300 sites), rounded up to the site grid. Inside the halos they leave rows of 12.15 um, and the tap cell inserter puts a tap cell at both ends of every such row, so every cell in a channel is within 6.1 um of a tap. The SRAM inputs need 50 ps of hold at every corner, about five buffers each. A table channel serves 84 inputs and a snapshot channel 148, which is 420 and 740 BUFx2 cells, or 31 and 54 um2 against the 510 um2 of rows in a channel.
+
+Datapath placement
+------------------
+
+The floorplan fixes the macros, pins and bands, and global placement sets out the standard cells of the two chains by itself. Both mixers share the band south of the table banks. The X decimator stays in the south half and the X canceller goes to the north-east, while the Y decimator goes to the north-west and the Y canceller to the south-east. The decimator and canceller of each chain therefore lie in opposite halves, and the two chains cross between them. Runs 006, 009 and 014 show the same arrangement, but nothing in the flow holds it, so a new netlist or new settings can move the units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Centroid (um)
+     - Cell area north of mid-height
+   * - u_mixer_x
+     - 103.4, 36.1
+     - 0.2%
+   * - u_halfband_x
+     - 152.7, 21.0
+     - 0.9%
+   * - u_canceller_x
+     - 211.7, 118.9
+     - 100.0%
+   * - u_mixer_y
+     - 94.8, 41.6
+     - 1.2%
+   * - u_halfband_y
+     - 66.4, 92.6
+     - 80.7%
+   * - u_canceller_y
+     - 193.4, 59.0
+     - 1.9%
+   * - u_freq_detector
+     - 164.0, 102.5
+     - 95.2%
+   * - u_nco
+     - 88.7, 99.0
+     - 60.5%
+
+The crossing costs wire on the link from decimator to canceller and no failing endpoint. In run 016, which measured the routed database of run 014, that link carries 49 connections with about 136 um of wire each in both chains (6.66 mm in X and 6.72 mm in Y, 5% of the wire of a chain), against 6 to 8 um a connection from mixer to decimator. Its worst paths meet setup at SS with 50.3 ps in X and 27.2 ps in Y. The two chains come out close to each other, with 128.5 mm of wire in and between the units of X and 133.7 mm in Y, and a worst setup slack of -1.2 ps in X and -3.7 ps in Y, both at endpoints in the mixers and not on a crossing path.
 
 Pins
 ----

@@ -385,7 +385,7 @@ Each functional clock passes a clock multiplexer that selects clk_scan when scan
 Floorplan
 ---------
 
-The outline is a rectangle of 1.6:1 with its long side east-west, sized for 52% starting utilization of the standard cells (counted with their scan flops) and the eight macros. Samples enter at the ADC pins on the west edge and leave at the baseband pins on the east edge. The host and scan pins are on the north edge, and the clocks and resets at the middle of the south edge. The snapshot banks stand in pairs in the two west corners and the table banks in two mirrored pairs in the middle band, each pair facing a shared channel of at least 15 um. Polarization X runs along the north half and Y along the south half. The floorplan chapter gives the figures, the macro origins, the M7 reservation bands and the power grid.
+The outline is a rectangle of 1.6:1 with its long side east-west, sized for 52% starting utilization of the standard cells (counted with their scan flops) and the eight macros. Samples enter at the ADC pins on the west edge and leave at the baseband pins on the east edge. The host and scan pins are on the north edge, and the clocks and resets at the middle of the south edge. The snapshot banks stand in pairs in the two west corners and the table banks in two mirrored pairs in the middle band, each pair facing a shared channel of at least 15 um. Global placement sets out the two polarization chains by itself, and they cross between their decimators and cancellers (run 016). The floorplan chapter gives the figures, the macro origins, the M7 reservation bands and the power grid.
 
 The outline was derived from the first synthesis of the complete RTL and is now fixed: the die is 243.648 um wide and 152.550 um high (37,168 um2, 1.597:1), with a core of 236.736 x 148.230 um, which gave 52.0% starting utilization. The floorplan check of CI fails on any other die.
 

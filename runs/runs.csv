@@ -18,3 +18,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 012-top-straps,2026-12-21,8395898,ir,,,,,,,,static drop of run 011's database with M8 and M9 resistance scaled: VSS 5.76% as built; 2.97% at 2.5 times the top metal; 0.68% with ideal top layers
 013-eco-trial,2026-12-22,8395898,eco_place,7.1,0,-21.5,,,,,ECO repair before routing on run 010's database: func setup met; shift hold -14.4 ps at SS and -21.5 at FF on 7 synchronizer inputs; 130 hold buffers; not routed
 014-clean-rebuild,2026-12-22,9cdd264,signoff,-16.8,-34.3,-102.1,0,0,14633.9,112272,clean checkout to GDS and the whole sign-off run: SIGNOFF FAIL on rtl (register names) and a stale ir row; IR 1.70% VDD and 1.64% VSS; shift hold -102.1 ps; 9 slew misses; DRC on 80 of 400 windows
+015-clock-structure,2026-12-22,7a93e4f,cts,28.5,0,,,,,,trial on run 014's placement: multiplexers locked at their pins; shift-mode clk_core minus clk_adc -3.7 ps after six buffers; SRAM pins 31.5 to 3.8 ps early (estimated); setup margin 30
+016-floorplan-halves,2026-12-22,9cdd264,measure,-16.8,-34.3,,,,,,run 014's routed database: X and Y chains cross between decimator and canceller (6.7 mm each link); no failing endpoint on a crossing path
+017-eco-routing-trial,2026-12-22,7a93e4f,eco,2.8,0,-45.0,,,,,repair on run 014's database as run 013; detailed routing stopped at 20% of its first pass at 34 GB
