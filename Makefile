@@ -163,13 +163,16 @@ $(STAMPS)/final-$(FINAL_HASH): | $(STAMPS)/route-$(ROUTE_HASH)
 
 gds: final
 
-# Whole sign-off run and the project's own checks on the routed design. Both run, and
-# either one failing fails the target. The run writes its figures to runs/signoff.csv.
+# Whole sign-off run and the project's own checks on the routed design, side by side on
+# the same database. Both run, and either one failing fails the target. The run writes
+# its figures to runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
 signoff: final views
-	mkdir -p build/signoff; status=0; \
+	mkdir -p build/signoff build/own_checks; status=0; \
+	bash scripts/own_checks.sh > build/own_checks/summary.txt 2>&1 & own=$$!; \
 	signoff run signoff/hfe.toml --record -j $(SIGNOFF_JOBS) | tee build/signoff/hfe.txt || status=1; \
-	bash scripts/own_checks.sh || status=1; \
+	wait $$own || status=1; \
+	cat build/own_checks/summary.txt; \
 	exit $$status
 
 own-checks: views
