@@ -47,7 +47,7 @@ GLOBAL_PLACE_INPUTS := flow/scan_stitch.tcl
 PLACE_INPUTS        :=
 CTS_INPUTS          := flow/pre_cts.tcl flow/post_cts.tcl
 ROUTE_INPUTS        :=
-ECO_INPUTS          := flow/eco.tcl constraints/func.sdc constraints/shift.sdc
+ECO_INPUTS          := flow/eco.tcl flow/eco_timing.tcl flow/eco_route.tcl flow/eco_check.tcl constraints/func.sdc constraints/shift.sdc
 FINAL_INPUTS        := flow/pre_final.tcl
 
 # Stage stamps are named by a hash of the input contents and the previous stage's hash,
@@ -144,13 +144,16 @@ $(STAMPS)/route-$(ROUTE_HASH): | $(STAMPS)/cts-$(CTS_HASH)
 	$(ORFS) do-route
 	touch $@
 
-# Repair of the routed design in both modes. It reads the router's database
-# (5_3_fillcell.odb) and writes 5_4_eco.odb and 5_4_eco.sdc. The final stage
-# does not read them yet, since the stage has not yet run through its routing.
+# Repair of the routed design in both modes, in three sessions: the repair on the
+# router's database (5_3_fillcell.odb) up to the incremental global route, the
+# detailed route of the changes, and the extraction and timing of the result
+# (5_4_eco.odb). The final stage does not read it yet.
 $(STAMPS)/eco-$(ECO_HASH): | $(STAMPS)/route-$(ROUTE_HASH)
 	@$(call check_inputs,$(ECO_INPUTS))
 	$(call forget,eco)
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_check.tcl RUN_LOG_NAME_STEM=5_6_eco_check
 	touch $@
 
 # Final report and GDS

@@ -1,0 +1,29 @@
+# Routing of the ECO changes
+
+# Read the repaired database with its global route
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_eco_grt.odb 5_1_grt.sdc
+if { ![grt::have_routes] } {
+  error "eco: the repaired database has no global route"
+}
+set_propagated_clock [all_clocks]
+
+# Route the nets that lost their wires
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1]
+if { [env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER] } {
+  lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
+}
+if { [env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER] } {
+  lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
+}
+log_cmd detailed_route {*}$route_args
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if { ![design_is_routed] } {
+  error "eco: the design has unrouted nets"
+}
+
+# Fill and connect the supplies
+log_cmd filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
