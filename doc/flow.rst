@@ -136,6 +136,9 @@ Synthesis
    * - ``ABC_AREA``
      - 0
      - ABC maps for delay.
+   * - ``SYNTH_CANONICALIZE_TCL``
+     - ``flow/map_arrays.tcl``
+     - The front end infers the cancellers' and the detector's register arrays as memories. Left to synthesis, ``opt_mem`` dropped each carry word's constant bit 0 and ``memory_map`` numbered the remaining bits from 0, so 525 flops held the RTL bit above their names and sign-off's rtl check failed on them (run 014). The arrays are mapped to flops before any optimization.
 
 Register names are kept as Yosys writes them, so the sign-off equivalence check can pair registers by name. The per-unit cell counts in ``reports/.../synth_stat.txt`` are written before the netlist is flattened.
 
@@ -180,7 +183,8 @@ Each functional clock gets a tree of its own behind its scan clock multiplexer, 
 ``flow/pre_cts.tcl`` (``PRE_CTS_TCL``):
 
 - Sets the clock wire estimate to M5. The platform's estimate of 51 ohm/um is three times the resistance of the M4 to M7 layers on which clock nets are routed, and sized the first trees for wires that do not exist.
-- Replaces each scan clock multiplexer, which synthesis maps to a weak AO21 wherever its logic pulled it, by AO21x2 in LVT, and moves it to its clock pin. Note that in run 009 the three multiplexers ended the stage 50 to 110 um from their pins, although the legalizations of the stage moved no cell more than 11 um. The cause has not been found.
+- Replaces each scan clock multiplexer, which synthesis maps to a weak AO21 wherever its logic pulled it, by AO21x2 in LVT, moves it to its clock pin and sets it LOCKED. The tree builder moves the driver of each tree towards its sinks unless it is locked, and in runs 009 to 014 it left the multiplexers 50 to 110 um from their pins (run 015). The scan_mode inverter and the AND of clk_scan and scan_mode, which feed all three multiplexers, are moved beside them.
+- Repairs slew and capacitance with scan_mode free of case analysis, because the flow's constraints hold it at 0 and hid its nets from the placement repair. The select inputs of the multiplexers broke the slew limit in shift mode until then (run 014).
 - Takes the clock pins of the eight SRAMs off the tree. The tree builder would otherwise give them a macro tree of their own, clocked far from the registers.
 
 ``flow/post_cts.tcl`` (``POST_CTS_TCL``):
@@ -188,10 +192,11 @@ Each functional clock gets a tree of its own behind its scan clock multiplexer, 
 - Reads ``constraints/func.sdc`` again with ``::clock_tree_built`` set, so that the port budgets count from the built tree. ORFS unsets ``SDC_FILE`` after synthesis, so the path is passed as ``HFE_FUNC_SDC``.
 - Leaves ``scan_en`` free (``unset_case_analysis``), so that the shift paths between scan flops get hold repair in this stage and the next. The written ``4_cts.sdc`` keeps it free, and sign-off's modes hold it at 0 or 1.
 - Buffers ``scan_en`` (``repair_design``), which was a constant in the placement repair. This runs ahead of the edits below, because after them it stopped on a pin that the timer still held for a removed cell (ORD-2018).
-- Gives each SRAM clock pin a buffer of its own beside a leaf buffer of the clk_core tree. Of the four leaf buffers nearest the pin that clock registers, the earliest is chosen. The new buffer is then timed on that leaf's input net and on the net one level up, in BUFx24, BUFx12, BUFx6f and BUFx4f, and keeps the setting that brings the pin nearest 15 ps ahead of the register mean. A tree level is about 50 ps, too coarse for the window of 0 to 30 ps without the choice of drive.
+- Gives each SRAM clock pin a buffer of its own beside a leaf buffer of the clk_core tree. Of the four leaf buffers nearest the pin that clock registers, the earliest is chosen. The new buffer is then timed on that leaf's input net and on the net one level up, in BUFx24, BUFx12, BUFx6f and BUFx4f, and on the upper net behind a BUFx2 or BUFx4f, and keeps the setting that brings the pin nearest 15 ps ahead of the register mean. A tree level is about 50 ps, too coarse for the window of 0 to 30 ps without the choice of drive and the chains.
 - Balances clk_cfg to clk_core. Paths between the two are timed as synchronous, so the earlier tree gets BUFx4f buffers at its root until the mean register arrivals lie within 15 ps.
+- Balances clk_adc to clk_core in shift mode, where clk_scan drives every tree. A probe clock on clk_scan with scan_mode at 1 gives each domain's mean register arrival, and BUFx4f buffers go in ahead of the scan clock input of the clk_adc multiplexer until clk_adc lies within 10 ps of clk_core. The functional clk_adc path does not pass them. Without them the clk_adc tree arrived about 100 ps early, and every shift path from an ADC FIFO flop into clk_core missed hold (run 014).
 - Reorders every chain by clock leaf. Within each domain segment the flops of one leaf net follow each other, and the first and last flop keep their places, so the lockup latches and ports stay as stitched. Buffers left without a load are removed.
-- Allows the HB delay cells, which the platform bars with every ``*xp*`` cell, and repairs setup and hold at both corners with a setup margin of 10 ps and a hold margin of 20 ps.
+- Allows the HB delay cells, which the platform bars with every ``*xp*`` cell, and repairs setup and hold at both corners with a setup margin of 30 ps and a hold margin of 20 ps. The detector's fourth-power paths lost 27 ps from the estimated wires of this stage to the extracted wires of the routed design (run 014).
 - Legalizes the new cells and connects their supplies.
 
 Note that the stage's own report in ``reports/.../4_cts_final.rpt`` shows the slack before the repair in the hook, and ``4_cts_post_repair.rpt`` shows it after.
@@ -207,11 +212,12 @@ Repair of the routed design (ECO)
 The stock flow repairs one mode, on estimated wires. ``flow/eco.tcl`` reads the router's database (``5_3_fillcell.odb``) and times it in both of sign-off's modes at once, func and shift, each at the slow and fast corners, on wires extracted from the routed layout with the platform's extraction rules. OpenSTA holds each mode's constraints apart (``read_sdc -mode``). The shift mode is read without its port budgets, because reading them stopped OpenSTA in a trial (ORD-2018). The repair needs only that mode's register paths, the scan chains and the synchronizer inputs, and sign-off times the ports in both modes. The stage then does the following.
 
 #. It opens an incremental global route and sizes each SRAM clock buffer from BUFx4f to BUFx24, for an SRAM clock pin 0 to 30 ps ahead of the mean clk_core register arrival at both corners, since the clock tree stage tuned them on estimated wires at the slow corner alone.
-#. It repairs slew and capacitance with 10% margin, setup in func mode with 10 ps, and hold in every scene with 15 ps. The hold repair is what reaches the shift mode, where the ADC FIFO synchronizer inputs missed hold: the tree of clk_adc is about 90 ps earlier than that of clk_core, and only the shift mode clocks both from one clock.
-#. It legalizes the new and resized cells with every other cell locked, takes the wires off each net whose pins changed or moved, and routes those nets again, globally and in detail.
-#. It places the fillers again, connects the supplies, extracts the result and reports the slack of each scene in ``logs/.../5_4_eco.log``.
+#. It repairs slew and capacitance with 10% margin, setup in func mode with 10 ps, and hold in every scene with 15 ps. The hold repair is the only one that sees shift mode, since the flow's other repairs time func mode alone.
+#. It legalizes the new and resized cells with every other cell locked, takes the wires off each net whose pins changed or moved, closes the incremental global route and writes ``5_4_eco_grt.odb``.
 
-The stage writes ``5_4_eco.odb`` and ``5_4_eco.sdc`` and leaves the router's database in place, so it can run again from it. Note that the final stage still reads the router's ``5_route.odb``, because the ECO stage has not yet run through its routing on this design (run 013).
+The detailed route of the changes runs in a session of its own (``flow/eco_route.tcl``), because the router's memory on top of the repair session's timing data outgrew the machine (run 017). It reads the guides from the database, routes, places the fillers again, connects the supplies and writes ``5_4_eco.odb``. A third session (``flow/eco_check.tcl``) extracts the result and reports the slack of each scene in ``logs/.../5_6_eco_check.log``. The router's database stays in place, so the stage can run again from it.
+
+Note that the router reads the guides of every net and makes a whole first pass over the block, so the stage costs about as much as the route stage. Its routing has not yet run through on this design, and the final stage still reads the router's ``5_route.odb``.
 
 Reports
 -------
