@@ -18,6 +18,10 @@ SNAPSHOT_MACRO = "fakeram_256x64"
 MACRO_COUNT = 4
 
 UTILIZATION = 0.52
+
+# core fixed at RTL freeze, width and height in um
+# The sizing below only reports the outline that the current netlist would get.
+FROZEN_CORE_UM = (236.736, 148.230)
 ASPECT_RATIO = 1.6
 MARGIN_Y_UM = 2.16
 MARGIN_X_UM = MARGIN_Y_UM * ASPECT_RATIO
@@ -191,7 +195,12 @@ def size_outline(figures, macros, site, tracks):
             height = snap(round(core_target * 1e6 / width), site.getHeight(), 0, mode)
             utilization_error = abs(width * height / 1e6 / core_target - 1)
             candidates.append((utilization_error > 0.005, abs(width / height / ASPECT_RATIO - 1), width, height))
-    _, _, core_width, core_height = min(candidates)
+    _, _, sized_width, sized_height = min(candidates)
+    print(f"sized core: {um(sized_width)} x {um(sized_height)} um at {UTILIZATION:.0%}, "
+          f"not used: the core is fixed at {FROZEN_CORE_UM[0]} x {FROZEN_CORE_UM[1]} um")
+    core_width, core_height = (round(value * 1000) for value in FROZEN_CORE_UM)
+    if core_width % width_step or core_height % site.getHeight():
+        fail("the fixed core is off the site and track grids")
     margin_x = round(MARGIN_X_UM * 1000)
     margin_y = round(MARGIN_Y_UM * 1000)
     if margin_x % width_step or margin_y % lcm(site.getHeight(), tracks["M4"]["y_pitch"]):
