@@ -181,18 +181,11 @@ signoff: final views
 own-checks: views
 	bash scripts/own_checks.sh
 
-# Hand-off views: a timing model per corner, each in a session of its own, so that no
-# corner's view takes another's delays, then the abstract, netlist, SPEF, SDC and GDS
+# Hand-off views: a timing model per corner and mode, each in a session of its own, the
+# abstract, netlist, SPEF, GDS and SDC, the model check and the manifest
 VIEWS := build/views
 views: final
-	mkdir -p $(VIEWS)
-	for corner in SS TT FF; do \
-		$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-			VIEW_CORNER=$$corner VIEW_OUTPUT=$(FLOW_ROOT)/$(VIEWS) || exit 1; \
-	done
-	cp $(RESULTS_DIR)/6_final.spef $(VIEWS)/hfe.spef
-	cp $(RESULTS_DIR)/6_final.gds $(VIEWS)/hfe.gds
-	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
+	HFE_ORFS="$(ORFS)" HFE_RESULTS=$(RESULTS_DIR) HFE_VIEWS=$(VIEWS) bash scripts/views.sh
 
 # CI: the flow through global placement, then the placement checks
 ci-flow: global_place

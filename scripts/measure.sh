@@ -6,8 +6,8 @@ set -uo pipefail
 repository=$(cd "$(dirname "$0")/.." && pwd)
 
 if [ $# -lt 2 ]; then
-  echo "usage: $0 NAME DATABASE [corner=SS|TT|FF] [mode=func|shift] [spef=FILE] [limit=PERCENT]"
-  echo "NAME is one of clock_report, hold_tt, hold_buffers, vt_mix, utilization"
+  echo "usage: $0 NAME DATABASE [corner=SS|TT|FF] [mode=func|shift] [spef=FILE] [limit=PERCENT] [views=FOLDER]"
+  echo "NAME is one of clock_report, hold_tt, hold_buffers, vt_mix, utilization, check_models"
   exit 2
 fi
 name=$1
@@ -28,12 +28,13 @@ export MEASURE_DATABASE=$database
 export MEASURE_REPOSITORY=$repository
 
 # take the settings from the command line only
-unset MEASURE_CORNER MEASURE_MODE MEASURE_SPEF MEASURE_LIMIT MEASURE_LIBERTY
+unset MEASURE_CORNER MEASURE_MODE MEASURE_SPEF MEASURE_LIMIT MEASURE_LIBERTY MEASURE_VIEWS
 for setting in "$@"; do
   key=${setting%%=*}
   value=${setting#*=}
   case $key in
     corner | mode | limit) ;;
+    views) [ -d "$value" ] || fail "no views folder $value" ;;
     spef) [ -f "$value" ] || fail "cannot read SPEF $value" ;;
     *) fail "unknown setting $setting" ;;
   esac
