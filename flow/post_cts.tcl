@@ -17,8 +17,10 @@ estimate_parasitics -placement
 # Buffer the nets that case analysis kept out of the placement repair
 # scan_en reaches every scan flop and was a constant until now. The repair runs
 # ahead of the edits below, because after them it stopped on a pin that the
-# timer still held for a removed cell (ORD-2018).
-repair_design_helper
+# timer still held for a removed cell (ORD-2018). It keeps 20% of slew and
+# capacitance in hand, since 37 pins repaired on estimated wires ended up to
+# 9% over the 320 ps slew limit once routed (run 018).
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 estimate_parasitics -placement
 
 # Mean register clock arrival of a clock, in ps
