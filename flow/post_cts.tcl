@@ -283,16 +283,6 @@ for { set step 0 } { $step < 16 } { incr step } {
 if { $gap >= 10.0 || $gap < -15.0 } {
   utl::warn FLW 935 [format "clk_adc lies %.1f ps from clk_core in shift mode." $gap]
 }
-
-# Repair hold in shift mode
-# The flow's repairs time func mode alone. After the balance, the shift paths
-# from ADC FIFO flops into clk_core synchronizers still missed hold by up to
-# 25 ps at FF (run 018), where each crossing pair sits on its own branches of
-# the two trees. The probe clock stands for clk_scan here, with the shift
-# mode's hold uncertainty, and the repair keeps the flow's hold margin.
-set_clock_uncertainty -hold 10 [get_clocks hfe_shift_probe]
-estimate_parasitics -placement
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
 set_case_analysis 0 [get_ports scan_mode]
 delete_clock [get_clocks hfe_shift_probe]
 
