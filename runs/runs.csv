@@ -21,3 +21,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 015-clock-structure,2026-12-22,7a93e4f,cts,28.5,0,,,,,,trial on run 014's placement: multiplexers locked at their pins; shift-mode clk_core minus clk_adc -3.7 ps after six buffers; SRAM pins 31.5 to 3.8 ps early (estimated); setup margin 30
 016-floorplan-halves,2026-12-22,9cdd264,measure,-16.8,-34.3,,,,,,run 014's routed database: X and Y chains cross between decimator and canceller (6.7 mm each link); no failing endpoint on a crossing path
 017-eco-routing-trial,2026-12-22,7a93e4f,eco,2.8,0,-45.0,,,,,repair on run 014's database as run 013; detailed routing stopped at 20% of its first pass at 34 GB
+018-rebuild-clock-fixes,2026-12-22,414459a,signoff,9.6,0,-24.7,0,0,14795.9,113413,die 245.376 x 153.090 um (outline not held): SIGNOFF FAIL on stale rtl and setup rows and the die goal; shift hold -24.7 ps on 9 endpoints; 37 slew misses on data nets; rtl names match
