@@ -2,11 +2,11 @@
 
 sanderling-hfe is the receive front end of a coherent optical modem. It captures the real IF samples of two polarizations at 4.25 GS/s, mixes them to complex baseband with one parallel NCO and its SRAM tables, decimates by two with half-band filters, removes the image with an adaptive widely linear canceller, and hands two complex 10+10-bit samples per polarization per cycle to the equalizer. A fourth-power frequency detector and a PI loop filter steer the NCO to track IF drift. Firmware reaches the block over AXI4-Lite. The block is built flat on ASAP7 at 1.0625 GHz with four clocks, two modes and eight SRAM macros.
 
-![Routed layout, cells coloured by unit](runs/014-clean-rebuild.png)
+![Routed layout of run 018, cells coloured by unit](runs/018-rebuild-clock-fixes.png)
 
 ## Status
 
-The design has been rebuilt from a clean checkout to a routed GDS at full size, and the whole sign-off run has been made on it in one piece (run 014). It is not signed off: the verdict is SIGNOFF FAIL. Setup misses by 16.8 ps on 9 endpoints at SS, hold misses in shift mode on the ADC FIFO's crossings into clk_core, and 9 pins miss their slew limit. The rtl check fails on register names that synthesis renumbers, not on function, and ir fails only because its pending row was still listed, since the wider top straps brought both rails under 1.8%. Every miss is listed in signoff/pending. The figures below come from commit 9cdd264 (RTL, constraints and flow up to the GDS, as rebuilt at commit 18fa665) and the runs named in the table. An ECO stage on the routed design exists (``make eco``) and repaired setup and slew in trials, but it has not yet run through its routing, so the final stage does not use it.
+The block is not signed off. The last whole sign-off run (run 018, on the flow inputs of commit 414459a) ended SIGNOFF FAIL with 24 checks passed. Register names now match the RTL and setup is met at every corner, so those pending rows were stale. Open are hold in shift mode (-24.7 ps at FF on 9 ADC FIFO crossings, from -102.1 ps in run 014), 37 slew misses on data nets (up to 348 ps against 320), two SRAM clock pins a few picoseconds outside their window, and the die area: that build's floorplan script sized the core from the new netlist and gave 37,565 um2. The script now holds the outline fixed at RTL freeze, and the netlist has been placed and given its trees on it (commit 0df3c92 and its revert 3844e57) but not yet routed. The ECO stage is split into repair, routing and timing sessions; its repair ran on run 014's database, and its routing has not run through, so the final stage reads the router's database. signoff/pending lists every miss.
 
 CANCEL_TAPS is 1. The first synthesis of the complete RTL counted 104,172 logic cells at CANCEL_TAPS = 1 and 130,275 at 2 (run 003), against a plan of about 50,000, so 1 is the value that comes nearest. The units other than the cancellers hold about 77,000 logic cells by themselves: the detector and the two half-band decimators are each two to three times their estimates. The current RTL gives 102,207 logic cells and 112,334 standard cells after the clock tree stage (run 009).
 
@@ -16,39 +16,37 @@ RTL freeze is declared from this commit, with the outline fixed at a die of 243.
 |---|---|---|---|
 | Throughput, complex output samples per core cycle | at least 4 | 4.000 | bench run workload |
 | Frequency loop latency, core cycles | at most 22 | 21 (model: 21) | bench run stepped_if |
-| Setup, func, routed, SS | met | -16.8 ps on 9 endpoints, TNS -34.3 ps | run 014 |
-| Setup, func, TT and FF; setup, shift, every corner | met | met (191.0 ps at TT) | run 014 |
-| Hold, func, routed, SS, TT and FF | met | 39.8, 23.7 and 11.6 ps | run 014 |
-| Hold, shift, routed | met | -102.1 ps at SS, -79.7 at TT, -68.3 at FF, on 9 to 37 endpoints | run 014 |
-| Slew, capacitance, fanout | met | 9 pins over their slew limit at SS, 5 at TT | run 014 |
-| Clock skew per domain, all sinks | at most 80 ps | 40.6 ps (clk_core, SS), 6.7 (clk_adc), 8.5 (clk_cfg) | run 014 |
-| Clock insertion delay | at most 350 ps | 286.4 ps (clk_core, SS) | run 014 |
-| SRAM clock pins against the register mean | 0 to 30 ps early | 25.4 ps early to 8.5 ps late at SS, 17.7 early to 8.2 late at FF | run 014 |
-| clk_cfg balanced to clk_core | plan: within 30 ps | 3.4 ps at SS | run 014 |
-| Hold buffers | under 8% of cell area | 3.26% (4,679 cells) | run 014 |
-| SLVT cells | at most 25% | 19.2% | run 014 |
+| Setup, func, routed, SS | met | +9.6 ps | run 018 |
+| Setup, func, TT and FF; setup, shift, every corner | met | met | run 018 |
+| Hold, func, routed, SS, TT and FF | met | met | run 018 |
+| Hold, shift, routed | met | -18.2 ps at SS, -21.9 at TT, -24.7 at FF, on 6 to 9 endpoints | run 018 |
+| Slew, capacitance, fanout | met | 37 pins over their slew limit at SS (up to 348 ps), 12 at TT, 16 at FF | run 018 |
+| Clock skew per domain, all sinks | at most 80 ps | 51.7 ps (clk_core, SS), 12.3 (clk_adc), 12.2 (clk_cfg) | run 018 |
+| Clock insertion delay | at most 350 ps | 298.8 ps (clk_core, SS) | run 018 |
+| SRAM clock pins against the register mean | 0 to 30 ps early | 33.9 to 2.3 ps early at SS, 12.8 early to 4.5 late at FF | run 018 |
+| clk_cfg balanced to clk_core | plan: within 30 ps | 4.4 ps at SS | run 018 |
+| Hold buffers | under 8% of cell area | 3.07% (4,450 cells) | run 018 |
+| SLVT cells | at most 25% | 18.6% | run 018 |
 | Static IR drop per rail | at most 3% | VDD 1.70%, VSS 1.64%, at 80.9 mW | run 014 |
 | Router violations, overflow | none | none | run 014 |
 | DRC (80 of 400 windows), LVS, routing (no open, short or rule marker), macros, placement, grid, power, equivalence, gate simulation, size, structure, crossings, clocks, SDC, constrained, exceptions, corners, parasitics, goals | pass | pass | run 014 |
-| RTL match | pass | fails on names: 525 of 8,306 registers differ, bits renumbered by synthesis | run 014 |
+| RTL match | pass | pass | run 018 |
 | Scan shift through every chain of the routed netlist | pass | pass (8 chains of 970 or 971 flops, 6 lockup latches) | run 014 |
-| Outline | 1.6:1 at 52% | 243.648 x 152.550 um die, 52.03% at the floorplan, 54.1% routed | runs 006, 014 |
+| Outline | 1.6:1 at 52%, die at most 37,169 um2 | fixed 243.648 x 152.550 um die (52.55% at the floorplan, not yet routed); run 018 was built on 245.376 x 153.090 um (37,565 um2) | run 018 |
 | Logic cells at first synthesis | about 50,000 (estimate) | 104,172 at CANCEL_TAPS = 1 | run 003 |
 | Coverage of lines and branches | at least 90% | 99.5%, 98.7% | sign-off coverage check |
 | Mutants caught by the bench | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | sign-off mutants check |
 
 ## Open items
 
-- Setup in func mode misses by 16.8 ps on 9 endpoints at SS (run 014). The ECO stage (``make eco``, ``flow/eco.tcl``) times the routed design in both modes on its extracted wires and read the same slack as sign-off to 0.1 ps; in trials on run 010's database it brought setup to +7.1 ps and cleared the slew misses before routing (run 013). Its routing part has not run yet, so the final stage still reads the router's database.
-- Hold in shift mode misses by up to 102.1 ps on the ADC FIFO's Gray pointer, acknowledge and read-data paths into clk_core flops (run 014). In shift mode clk_scan clocks both trees, and the clk_adc tree is about 100 ps ahead of clk_core at SS. The ECO's hold repair is bounded by the crossings' 300 ps max_delay in func mode and left -35.8 ps at FF (run 013). clk_adc is to be balanced to clk_core in the clock tree stage, as clk_cfg already is.
-- 9 pins miss their slew limit at SS (run 014): the select inputs of the three scan clock multiplexers, which the scan_mode inverter drives across the die. Case analysis keeps the resizer off that net. The ECO stage frees it for its repair.
-- Sign-off's rtl check fails on 525 of 8,306 registers (run 014). Yosys infers the cancellers' and the detector's register arrays as memories, drops the constant bit 0 of each carry word and numbers the remaining bits from 0, so a carry flop holds the RTL bit above its name. A side-by-side simulation of the X canceller found no difference at the outputs, and gate simulation passes on both netlists. Mapping the arrays to flops before optimization keeps the names, and needs a new synthesis.
-- The SRAM clock pins miss their window of 0 to 30 ps early by up to 8.5 ps at SS and 8.2 ps at FF (run 014). The ECO stage sizes the SRAM clock buffers at both corners, which brought seven of eight inside the window in a trial (run 013). The eighth needs an earlier tap.
-- In run 014 sign-off failed its ir check only on the pending row of the VSS drop, which the wider top straps had fixed (1.64%). The row is removed from signoff/pending.
+- Hold in shift mode misses by up to 24.7 ps on 6 to 9 ADC FIFO crossings into clk_core synchronizers (run 018). The tree stage balances clk_adc to clk_core in shift mode, and the rest needs hold repair in shift mode, which only the ECO stage performs. A repair in the tree stage with a probe clock for clk_scan also timed the ADC inputs against a blocked clock and was taken out.
+- 37 data pins exceed the 320 ps slew limit at SS once routed (run 018). The tree stage's design repair now keeps 20% in hand, not yet run through routing.
+- The die of run 018 is 37,565 um2, over the locked 37,169. The floorplan script now holds the outline fixed at RTL freeze, and that database is placed but not routed.
+- The ECO stage's routing has not run through: in one session with the repair's timing data the router reached 34 GB at 20% of its first pass (run 017). It now runs in a session of its own, untried, so the final stage still reads the router's database.
+- One SRAM clock pin is 3.9 ps too early at SS and one 4.5 ps late at FF (run 018).
+- The placer sets out the two polarization chains by itself, and they cross between decimator and canceller (run 016). The floorplan chapter describes the layout as placed.
 - The DRC deck ran on 80 of the die's 400 windows, as sign-off draws them.
 - The clock script leaves the clock gates' own clock pins out of skew and insertion, since each is a node of its tree ahead of its registers. With them, clk_core spans 140 ps (run 011).
-- The placer does not keep polarization X in the north half and Y in the south half, as the floorplan plans: the two chains cross (runs 006 and 009). The macros, pins and bands are as planned.
-- The three clock multiplexers end the clock tree stage 50 to 110 um from their pins, although ``flow/pre_cts.tcl`` moves them to the pins and the stage's legalizations move no cell more than 11 um (run 009). The cause has not been found.
 - The placement check of CI accepts two kinds of check_setup items by name: the asynchronous reset ports, which the SDC bounds by set_max_delay to their synchronizers, and clk_scan, which case analysis keeps out of func mode. Any other item fails it.
 - The FIFO's overflow toggle has no reset, because a write-side reset must not look like a fault. It is unknown in a four-state simulation until the first overflow, and STATUS.OVERFLOW stays 0 there.
 - The rule that a new FIFO fault wins over a write of 1 to its STATUS bit in the same cycle is implemented but has no directed test, because the bench cannot place a fault on a given clk_cfg cycle.
@@ -63,10 +61,10 @@ RTL freeze is declared from this commit, with the outline fixed at a die of 243.
 | Continuous integration checks (the test command) | `make ci` |
 | Sign-off checks of the RTL and bench | `signoff run signoff/hfe.toml --only lock,design,bench,coverage,mutants --out build/signoff/function` |
 | Flow through placement, the clock trees, routing and the GDS | `make place`, `make cts`, `make route`, `make final` |
-| Repair of the routed design in both modes (not yet read by the final stage) | `make eco` |
+| Repair of the routed design in both modes, in three sessions (not yet read by the final stage) | `make eco` |
 | Whole sign-off run and the project's checks of the routed design | `make signoff` |
 | Project checks of the routed design alone | `make own-checks` |
-| Hand-off views (timing model per corner, abstract, netlist, SPEF, SDC, GDS) | `make views` |
+| Hand-off views (timing model per corner and mode, abstract, netlist, SPEF, SDC, GDS, model check, manifest) | `make views` |
 | Four-state reset check | `make xcheck` |
 | Model self-test and test vectors | `python3 model/hfe_model.py --selftest`, `python3 tests/gen_cases.py` |
 
