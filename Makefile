@@ -67,7 +67,7 @@ PLACE_HASH        := $(call stage_hash,$(GLOBAL_PLACE_HASH),true,$(PLACE_INPUTS)
 CTS_HASH          := $(call stage_hash,$(PLACE_HASH),$(call section,Clock tree,Routing),$(CTS_INPUTS))
 ROUTE_HASH        := $(call stage_hash,$(CTS_HASH),$(call section,Routing,Final),$(ROUTE_INPUTS))
 ECO_HASH          := $(call stage_hash,$(ROUTE_HASH),$(call section,ECO,),$(ECO_INPUTS))
-FINAL_HASH        := $(call stage_hash,$(ROUTE_HASH),$(call section,Final,ECO),$(FINAL_INPUTS))
+FINAL_HASH        := $(call stage_hash,$(ECO_HASH),$(call section,Final,ECO),$(FINAL_INPUTS))
 
 check_inputs = missing="$(filter-out $(wildcard $(1)),$(1))"; \
 	if [ -n "$$missing" ]; then echo "Missing flow inputs: $$missing"; exit 1; fi
@@ -147,20 +147,22 @@ $(STAMPS)/route-$(ROUTE_HASH): | $(STAMPS)/cts-$(CTS_HASH)
 # Repair of the routed design in both modes, in three sessions: the repair on the
 # router's database (5_3_fillcell.odb) up to the incremental global route, the
 # detailed route of the changes, and the extraction and timing of the result
-# (5_4_eco.odb). The final stage does not read it yet.
+# (5_4_eco.odb), which the final stage reads.
 $(STAMPS)/eco-$(ECO_HASH): | $(STAMPS)/route-$(ROUTE_HASH)
 	@$(call check_inputs,$(ECO_INPUTS))
-	$(call forget,eco)
+	$(call forget,eco final)
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_check.tcl RUN_LOG_NAME_STEM=5_6_eco_check
 	touch $@
 
-# Final report and GDS
-$(STAMPS)/final-$(FINAL_HASH): | $(STAMPS)/route-$(ROUTE_HASH)
+# Final report and GDS, from the ECO's routed database. The router's own database stays
+# in 5_3_fillcell.odb, which the ECO reads.
+$(STAMPS)/final-$(FINAL_HASH): | $(STAMPS)/eco-$(ECO_HASH)
 	@$(call check_inputs,$(FINAL_INPUTS))
 	$(call forget,final)
 	$(ORFS) clean_finish
+	cp $(RESULTS_DIR)/5_4_eco.odb $(RESULTS_DIR)/5_route.odb
 	$(ORFS) do-finish do-gds
 	touch $@
 

@@ -36,7 +36,7 @@ You run every target from the root of the repository. A target runs the stages b
      - repair of the routed design in both modes, with its routing
      - ``5_4_eco.odb``
    * - ``make final``
-     - final report, GDS
+     - final report, GDS, from the ECO's database
      - ``6_final.odb``, ``6_final.gds``
    * - ``make signoff``
      - the stages that are out of date, the whole sign-off run, then the project's own checks
@@ -217,7 +217,9 @@ The stock flow repairs one mode, on estimated wires. ``flow/eco.tcl`` reads the 
 
 The detailed route of the changes runs in a session of its own (``flow/eco_route.tcl``), because the router's memory on top of the repair session's timing data outgrew the machine (run 017). It reads the guides from the database, routes, places the fillers again, connects the supplies and writes ``5_4_eco.odb``. A third session (``flow/eco_check.tcl``) extracts the result and reports the slack of each scene in ``logs/.../5_6_eco_check.log``. The router's database stays in place, so the stage can run again from it.
 
-Note that the router reads the guides of every net and makes a whole first pass over the block, so the stage costs about as much as the route stage. Its routing has not yet run through on this design, and the final stage still reads the router's ``5_route.odb``.
+Note that the router reads the guides of every net and makes a whole first pass over the block, so the stage can cost about as much as the route stage.
+
+The final stage reads the ECO's result: it copies ``5_4_eco.odb`` over ``5_route.odb`` before the stock finishing steps, and its stamp follows the ECO stage's, so the GDS, the views and the sign-off run all read the repaired database. The router's own result stays in ``5_3_fillcell.odb``, which the ECO stage reads, so the ECO can run again without a new route.
 
 Reports
 -------

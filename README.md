@@ -61,7 +61,7 @@ RTL freeze is declared from this commit, with the outline fixed at a die of 243.
 | Continuous integration checks (the test command) | `make ci` |
 | Sign-off checks of the RTL and bench | `signoff run signoff/hfe.toml --only lock,design,bench,coverage,mutants --out build/signoff/function` |
 | Flow through placement, the clock trees, routing and the GDS | `make place`, `make cts`, `make route`, `make final` |
-| Repair of the routed design in both modes, in three sessions (not yet read by the final stage) | `make eco` |
+| Repair of the routed design in both modes, in three sessions, read by the final stage | `make eco` |
 | Whole sign-off run and the project's checks of the routed design | `make signoff` |
 | Project checks of the routed design alone | `make own-checks` |
 | Hand-off views (timing model per corner and mode, abstract, netlist, SPEF, SDC, GDS, model check, manifest) | `make views` |
