@@ -145,6 +145,48 @@ eco_note "setup repair done"
 repair_timing -hold -hold_margin $::env(HFE_ECO_HOLD_MARGIN) -setup_margin 0 \
   -max_buffer_percent 5
 eco_note "hold repair done"
+
+# The hold repair can leave a few endpoints (RSZ-0064). Each data pin of a
+# register that still misses hold in any scene gets a buffer of its own ahead
+# of it, and the design is timed again, for at most four rounds. Output ports
+# are left to the repair.
+set mend_cell BUFx2_ASAP7_75t_R
+for { set round 1 } { $round <= 4 } { incr round } {
+  # a new search frees the path ends of the last one, so read them all first
+  set found [dict create]
+  foreach end [find_timing_paths -path_delay min -scenes $all_scenes -slack_max 0 \
+                 -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [$end pin]
+    set name [get_full_name $pin]
+    if { ![$pin is_top_level_port] && ![dict exists $found $name] } {
+      dict set found $name [list $pin [format %.1f [sta::time_sta_ui [$end slack]]]]
+    }
+  }
+  # a pin without 30 ps of setup to spare is left, and reported
+  set misses [dict create]
+  dict for {name entry} $found {
+    lassign $entry pin slack
+    set setup [find_timing_paths -path_delay max -to $pin -scenes $all_scenes]
+    set setup_slack [expr { [llength $setup] > 0 ? [sta::time_sta_ui [[lindex $setup 0] slack]] : 1e6 }]
+    if { $setup_slack < 30.0 } {
+      eco_note "round $round: $name misses hold by $slack ps but has [format %.1f $setup_slack] ps of setup, left"
+    } else {
+      dict set misses $name $entry
+    }
+  }
+  if { [dict size $misses] == 0 } {
+    break
+  }
+  set index 0
+  dict for {name entry} $misses {
+    lassign $entry pin slack
+    incr index
+    insert_buffer -load_pins $pin -buffer_cell $mend_cell \
+      -buffer_name hold_mend_${round}_$index -net_name hold_mend_${round}_$index
+    eco_note "round $round: $mend_cell ahead of $name (hold slack $slack ps)"
+  }
+  sta::worst_slack_cmd max
+}
 eco_report repaired
 
 # Legalize the new and resized cells; every other placed cell stays put
