@@ -234,8 +234,13 @@ if { [info exists ::env(HFE_ECO_STOP)] && $::env(HFE_ECO_STOP) eq "place" } {
   exit
 }
 
-# Close the global route and hand over to the router's session
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# Close the global route and hand over to the router's session. The incremental
+# route counts the loaded guides of every net as usage, and on run 019's
+# database it stopped on their overflow (GRT-0116) with 58 nets to route, so
+# congestion is allowed here and reported; the detailed route and its
+# violation count are the judge.
+global_route -end_incremental -allow_congestion -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 eco_note "global route closed"
 use_mode func
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
