@@ -215,9 +215,9 @@ The stock flow repairs one mode, on estimated wires. ``flow/eco.tcl`` reads the 
 #. It repairs slew and capacitance with 10% margin, setup in func mode with 10 ps, and hold in every scene with 15 ps. The hold repair is the only one that sees shift mode, since the flow's other repairs time func mode alone. The hold repair can leave a few endpoints (RSZ-0064), so each register data pin that still misses hold in any scene then gets a BUFx2 ahead of it, for at most four rounds; a pin with less than 30 ps of setup to spare is left and named in the log.
 #. It legalizes the new and resized cells with every other cell locked, takes the wires off each net whose pins changed or moved, closes the incremental global route and writes ``5_4_eco_grt.odb``.
 
-The detailed route of the changes runs in a session of its own (``flow/eco_route.tcl``), because the router's memory on top of the repair session's timing data outgrew the machine (run 017). It reads the guides from the database, routes, places the fillers again, connects the supplies and writes ``5_4_eco.odb``. A third session (``flow/eco_check.tcl``) extracts the result and reports the slack of each scene in ``logs/.../5_6_eco_check.log``. The router's database stays in place, so the stage can run again from it.
+The detailed route of the changes runs in a session of its own (``flow/eco_route.tcl``), because the router's memory on top of the repair session's timing data outgrew the machine (run 017). It reads the guides from the database, takes the wires off every signal net and routes them all again from the guides, places the fillers again, connects the supplies and writes ``5_4_eco.odb``. Routing only the touched nets needs the repair's session, since a router in a session of its own routed every net from its guide on top of the kept wires and ended its first pass with 2.7 million violations (run 019). A third session (``flow/eco_check.tcl``) extracts the result and reports the slack of each scene in ``logs/.../5_6_eco_check.log``. The router's database stays in place, so the stage can run again from it.
 
-Note that the router reads the guides of every net and makes a whole first pass over the block, so the stage can cost about as much as the route stage.
+The stage's routing therefore costs about as much as the route stage's (49 minutes at 8 threads in run 019).
 
 The final stage reads the ECO's result: it copies ``5_4_eco.odb`` over ``5_route.odb`` before the stock finishing steps, and its stamp follows the ECO stage's, so the GDS, the views and the sign-off run all read the repaired database. The router's own result stays in ``5_3_fillcell.odb``, which the ECO stage reads, so the ECO can run again without a new route.
 

@@ -8,7 +8,23 @@ if { ![grt::have_routes] } {
 }
 set_propagated_clock [all_clocks]
 
-# Route the nets that lost their wires
+# Route every signal net again from the guides. In a session of its own the
+# router does not know which nets the repair touched: it routed every net from
+# its guide on top of the wires that were kept, and its first pass ended with
+# 2.7 million violations and broken nets (run 019). Without the old wires it
+# routes the block as the route stage does, on the repaired global route.
+set destroyed 0
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: wires taken off $destroyed nets"
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1]
 if { [env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER] } {
   lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
