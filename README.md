@@ -2,48 +2,58 @@
 
 sanderling-hfe is the receive front end of a coherent optical modem. It captures the real IF samples of two polarizations at 4.25 GS/s, mixes them to complex baseband with one parallel NCO and its SRAM tables, decimates by two with half-band filters, removes the image with an adaptive widely linear canceller, and hands two complex 10+10-bit samples per polarization per cycle to the equalizer. A fourth-power frequency detector and a PI loop filter steer the NCO to track IF drift. Firmware reaches the block over AXI4-Lite. The block is built flat on ASAP7 at 1.0625 GHz with four clocks, two modes and eight SRAM macros.
 
-![Routed layout of run 018, cells coloured by unit](runs/018-rebuild-clock-fixes.png)
+![Routed layout of run 019, cells coloured by unit](runs/019-closing-run.png)
 
 ## Status
 
-The block is not signed off. The last whole sign-off run (run 018, on the flow inputs of commit 414459a) ended SIGNOFF FAIL with 24 checks passed. Register names now match the RTL and setup is met at every corner, so those pending rows were stale. Open are hold in shift mode (-24.7 ps at FF on 9 ADC FIFO crossings, from -102.1 ps in run 014), 37 slew misses on data nets (up to 348 ps against 320), two SRAM clock pins a few picoseconds outside their window, and the die area: that build's floorplan script sized the core from the new netlist and gave 37,565 um2. The script now holds the outline fixed at RTL freeze, and the netlist has been placed and given its trees on it (commit 0df3c92 and its revert 3844e57) but not yet routed. The ECO stage is split into repair, routing and timing sessions; its repair ran on run 014's database, and its routing has not run through, so the final stage reads the router's database. signoff/pending lists every miss.
+The block is not signed off. The last whole sign-off run (run 019, `make signoff` at commit f947faa, from a rebuild on the fixed outline with the ECO stage in the path to the GDS) ended SIGNOFF FAIL with 27 checks passed and one failed: slack, on a single endpoint. Hold in shift mode misses by 9.2 ps at SS, 8.2 at TT and 8.8 at FF from the scan_in[0] port into the first flop of chain 0, which sits on the clk_adc tree; the ECO stage reads shift mode without its port budgets, so its repair does not see that path. Setup is met (+11.2 ps at SS), every slew, capacitance and fanout limit is met, and the die is the fixed 37,169 um2. The project's clock report fails at TT and FF on one SRAM clock pin (0.4 and 8.9 ps late), and its TT hold check on the same scan_in[0] path. The hand-off views were written from run 019's database and their six timing models match the flat block. Release 1.0 has not been made, since sign-off has not passed. signoff/pending lists every miss.
 
 CANCEL_TAPS is 1. The first synthesis of the complete RTL counted 104,172 logic cells at CANCEL_TAPS = 1 and 130,275 at 2 (run 003), against a plan of about 50,000, so 1 is the value that comes nearest. The units other than the cancellers hold about 77,000 logic cells by themselves: the detector and the two half-band decimators are each two to three times their estimates. The current RTL gives 102,207 logic cells and 112,334 standard cells after the clock tree stage (run 009).
 
 RTL freeze is declared from this commit, with the outline fixed at a die of 243.648 x 152.550 um (37,168 um2), which gave 52.0% starting utilization. Coverage is 99.5% of lines and 98.7% of branches, and CI holds both at 90%.
 
+Figures of run 019 come from commit f947faa; bench and coverage figures from the sign-off run's bench, coverage and mutants checks of the same run.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, complex output samples per core cycle | at least 4 | 4.000 | bench run workload |
 | Frequency loop latency, core cycles | at most 22 | 21 (model: 21) | bench run stepped_if |
-| Setup, func, routed, SS | met | +9.6 ps | run 018 |
-| Setup, func, TT and FF; setup, shift, every corner | met | met | run 018 |
-| Hold, func, routed, SS, TT and FF | met | met | run 018 |
-| Hold, shift, routed | met | -18.2 ps at SS, -21.9 at TT, -24.7 at FF, on 6 to 9 endpoints | run 018 |
-| Slew, capacitance, fanout | met | 37 pins over their slew limit at SS (up to 348 ps), 12 at TT, 16 at FF | run 018 |
-| Clock skew per domain, all sinks | at most 80 ps | 51.7 ps (clk_core, SS), 12.3 (clk_adc), 12.2 (clk_cfg) | run 018 |
-| Clock insertion delay | at most 350 ps | 298.8 ps (clk_core, SS) | run 018 |
-| SRAM clock pins against the register mean | 0 to 30 ps early | 33.9 to 2.3 ps early at SS, 12.8 early to 4.5 late at FF | run 018 |
-| clk_cfg balanced to clk_core | plan: within 30 ps | 4.4 ps at SS | run 018 |
-| Hold buffers | under 8% of cell area | 3.07% (4,450 cells) | run 018 |
-| SLVT cells | at most 25% | 18.6% | run 018 |
-| Static IR drop per rail | at most 3% | VDD 1.70%, VSS 1.64%, at 80.9 mW | run 014 |
-| Router violations, overflow | none | none | run 014 |
-| DRC (80 of 400 windows), LVS, routing (no open, short or rule marker), macros, placement, grid, power, equivalence, gate simulation, size, structure, crossings, clocks, SDC, constrained, exceptions, corners, parasitics, goals | pass | pass | run 014 |
-| RTL match | pass | pass | run 018 |
-| Scan shift through every chain of the routed netlist | pass | pass (8 chains of 970 or 971 flops, 6 lockup latches) | run 014 |
-| Outline | 1.6:1 at 52%, die at most 37,169 um2 | fixed 243.648 x 152.550 um die (52.55% at the floorplan, not yet routed); run 018 was built on 245.376 x 153.090 um (37,565 um2) | run 018 |
+| Setup, func, routed, SS | met | +11.2 ps | run 019 |
+| Setup, func, TT and FF; setup, shift, every corner | met | met | run 019 |
+| Hold, func, routed, SS, TT and FF | met | met | run 019 |
+| Hold, shift, routed | met | -9.2 ps at SS, -8.2 at TT, -8.8 at FF, on one endpoint (scan_in[0] port) | run 019 |
+| Slew, capacitance, fanout | met | met at every corner | run 019 |
+| Clock skew per domain, all sinks | at most 80 ps | 35.9 ps (clk_core, SS), 9.1 (clk_adc), 48.0 (clk_cfg) | run 019 |
+| Clock insertion delay | at most 350 ps | 290.6 ps (clk_core, SS) | run 019 |
+| SRAM clock pins against the register mean | 0 to 30 ps early | 21.5 to 13.1 ps early at SS, 17.4 early to 0.4 late at TT, 15.2 early to 8.9 late at FF | run 019 |
+| clk_cfg balanced to clk_core | plan: within 30 ps | 6.8 ps at SS | run 019 |
+| Hold buffers | under 8% of cell area | 3.14% (4,563 cells) | run 019 |
+| SLVT cells | at most 25% | 18.45% | run 019 |
+| Static IR drop per rail | at most 3% | worst rail 1.64% (11.5 mV), at 80.9 mW | run 019 |
+| Router violations, overflow | none | none (route and ECO stages) | run 019 |
+| DRC (80 of 400 windows), LVS, routing (no open, short or rule marker), macros, placement, grid, power, equivalence, gate simulation, size, structure, crossings, clocks, SDC, constrained, exceptions, corners, parasitics, electrical, goals | pass | pass | run 019 |
+| RTL match | pass | pass | run 019 |
+| Scan shift through every chain of the routed netlist | pass | pass (8 chains) | run 019 |
+| Outline | 1.6:1 at 52%, die at most 37,169 um2 | 243.648 x 152.550 um die (37,169 um2), 54.57% utilization routed | run 019 |
 | Logic cells at first synthesis | about 50,000 (estimate) | 104,172 at CANCEL_TAPS = 1 | run 003 |
 | Coverage of lines and branches | at least 90% | 99.5%, 98.7% | sign-off coverage check |
 | Mutants caught by the bench | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | sign-off mutants check |
 
+## Exit criteria of the specification
+
+| Exit criterion | State | Evidence |
+|---|---|---|
+| Sign-off passes at every corner in both modes | not met: SIGNOFF FAIL, slack only (one shift hold endpoint) | run 019, `build/signoff/hfe.txt` of `make signoff`; excerpt in runs/019-closing-run.rst |
+| A TT hold report on the routed design shows no violation | func mode met; shift mode misses by 8.2 ps on one endpoint | run 019, `scripts/hold_tt.sh` (`build/own_checks/hold_tt.log`); excerpt in runs/019-closing-run.rst |
+| Cells added for hold repair under 8% of area | met: 4,563 cells, 465.2 um2, 3.14% of standard-cell area | run 019, `scripts/measure.sh hold_buffers` (`build/own_checks/hold_buffers.log`) |
+| Frequency-loop latency within 22 cycles, lock held under a stepped IF offset | met: 21 cycles, lock held | bench run stepped_if, sign-off's bench check of run 019 |
+| GDS, abstract, timing model and SDC of both modes from the signed-off database | written from run 019's database (not signed off); six models match the flat block within 1% of the period | `make views` in run 019 (`build/views/MANIFEST`, commit f947faa) |
+
 ## Open items
 
-- Hold in shift mode misses by up to 24.7 ps on 6 to 9 ADC FIFO crossings into clk_core synchronizers (run 018). The tree stage balances clk_adc to clk_core in shift mode, and the rest needs hold repair in shift mode, which only the ECO stage performs. A repair in the tree stage with a probe clock for clk_scan also timed the ADC inputs against a blocked clock and was taken out.
-- 37 data pins exceed the 320 ps slew limit at SS once routed (run 018). The tree stage's design repair now keeps 20% in hand, not yet run through routing.
-- The die of run 018 is 37,565 um2, over the locked 37,169. The floorplan script now holds the outline fixed at RTL freeze, and that database is placed but not routed.
-- The ECO stage's routing has not run through: in one session with the repair's timing data the router reached 34 GB at 20% of its first pass (run 017). It now runs in a session of its own, untried, so the final stage still reads the router's database.
-- One SRAM clock pin is 3.9 ps too early at SS and one 4.5 ps late at FF (run 018).
+- Hold in shift mode misses by 8.2 to 9.2 ps on one endpoint at every corner: the scan_in[0] port into u_adc_fifo.u_read_gray_sync.first_stage[0], the first flop of chain 0, on the clk_adc tree (run 019). The ECO stage reads shift mode without its port budgets, because reading them stopped OpenSTA in a trial (ORD-2018), so its hold repair does not see port paths. The 9 register crossings of run 018 are repaired.
+- The ECO stage routes every signal net again from the repaired guides, because a router in a session of its own drew over the kept wires (run 019). It converges as the route stage does, in about 50 minutes.
+- One SRAM clock pin is 0.4 ps late at TT and 8.9 ps late at FF against the window of 0 to 30 ps early (run 019); at SS every pin is inside it.
 - The placer sets out the two polarization chains by itself, and they cross between decimator and canceller (run 016). The floorplan chapter describes the layout as placed.
 - The DRC deck ran on 80 of the die's 400 windows, as sign-off draws them.
 - The clock script leaves the clock gates' own clock pins out of skew and insertion, since each is a node of its tree ahead of its registers. With them, clk_core spans 140 ps (run 011).
