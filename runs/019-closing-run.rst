@@ -78,3 +78,13 @@ Sign-off passed every check but slack. The electrical check passes at every corn
      - 1.64% (11.5 mV), 80.9 mW
 
 Project checks, run beside sign-off: hold buffers, Vt mix, utilization, abstract, scan shift (8 chains) and the four-state reset check pass. TT hold passes in func mode and fails in shift mode on the same scan_in[0] path (-8.2 ps). The clock report passes at SS and fails at TT and FF on one SRAM pin each (0.4 and 8.9 ps late; the table SRAM of ``sram_clock_buffer_6``, whose best size gave 14.1 ps early at SS and 9.6 ps late at FF in the ECO's sizing). The six timing models matched the flat block within 1% of their clock periods.
+
+TT hold report of the project script (``scripts/hold_tt.sh``), its worst lines::
+
+   PASS hold_tt_func
+   Endpoint                               Delay   Delay   Slack
+   Startpoint: scan_in[0] (input port clocked by clk_scan)
+   Endpoint: u_adc_fifo.u_read_gray_sync.first_stage[0]$_DFF_P_
+                                    -8.18   slack (VIOLATED)
+   FAIL hold_tt_shift: 1 endpoints miss hold, worst -8.2 ps
+   FAIL hold_tt: hold missed or not timed in shift mode
