@@ -51,7 +51,7 @@ Figures of run 019 come from commit f947faa; bench and coverage figures from the
 
 ## Open items
 
-- Hold in shift mode misses by 8.2 to 9.2 ps on one endpoint at every corner: the scan_in[0] port into u_adc_fifo.u_read_gray_sync.first_stage[0], the first flop of chain 0, on the clk_adc tree (run 019). The ECO stage reads shift mode without its port budgets, because reading them stopped OpenSTA in a trial (ORD-2018), so its hold repair does not see port paths. The 9 register crossings of run 018 are repaired.
+- Hold in shift mode misses by 8.2 to 9.2 ps on one endpoint at every corner: the scan_in[0] port into u_adc_fifo.u_read_gray_sync.first_stage[0], the first flop of chain 0, on the clk_adc tree (run 019). The ECO stage reads shift mode without its port budgets, because reading them stopped OpenSTA in a trial (ORD-2018), so its hold repair did not see port paths. The 9 register crossings of run 018 are repaired. The ECO stage now gives the scan_in ports a shift-mode hold budget, and its repair closed the five scan_in paths with seven buffers before routing (run 020, commit 93a9571); that repair has not been routed and signed off yet.
 - The ECO stage routes every signal net again from the repaired guides, because a router in a session of its own drew over the kept wires (run 019). It converges as the route stage does, in about 50 minutes.
 - One SRAM clock pin is 0.4 ps late at TT and 8.9 ps late at FF against the window of 0 to 30 ps early (run 019); at SS every pin is inside it.
 - The placer sets out the two polarization chains by itself, and they cross between decimator and canceller (run 016). The floorplan chapter describes the layout as placed.
