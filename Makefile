@@ -45,9 +45,9 @@ SYNTH_INPUTS        := constraints/func.sdc flow/scan_swap.tcl
 FLOORPLAN_INPUTS    := flow/floorplan.py flow/macro_place.tcl flow/io_pins.tcl flow/m7_bands.tcl flow/pdn.tcl
 GLOBAL_PLACE_INPUTS := flow/scan_stitch.tcl
 PLACE_INPUTS        :=
-CTS_INPUTS          := flow/pre_cts.tcl flow/post_cts.tcl
+CTS_INPUTS          := flow/pre_cts.tcl flow/post_cts.tcl flow/clock_arrivals.tcl
 ROUTE_INPUTS        :=
-ECO_INPUTS          := flow/eco.tcl flow/eco_timing.tcl flow/eco_route.tcl flow/eco_check.tcl constraints/func.sdc constraints/shift.sdc
+ECO_INPUTS          := flow/eco.tcl flow/clock_arrivals.tcl flow/eco_timing.tcl flow/eco_route.tcl flow/eco_check.tcl constraints/func.sdc constraints/shift.sdc
 FINAL_INPUTS        := flow/pre_final.tcl
 
 # Stage stamps are named by a hash of the input contents and the previous stage's hash,

@@ -55,25 +55,7 @@ eco_note "incremental global route opened"
 # tree stage tuned the buffers at the slow corner on estimated wires, and the
 # routed design spread the pins from 32 ps early to 6 ps late at SS and to
 # 11 ps late at FF (run 011).
-proc rise_arrivals { pin clock } {
-  set times [dict create]
-  foreach side {min max} {
-    set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
-    while { [$paths has_next] } {
-      set path [$paths next]
-      if { [regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> scene name]
-           && $name eq $clock } {
-        dict lappend times $scene [expr { [$path arrival] - [[sta::find_clock $clock] time rise] }]
-      }
-    }
-    $paths finish
-  }
-  set arrivals [dict create]
-  dict for {scene values} $times {
-    dict set arrivals $scene [expr { 1e12 * ([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2 }]
-  }
-  return $arrivals
-}
+source $::env(FLOW_ROOT)/flow/clock_arrivals.tcl
 # bring the arrivals up to date, as the path iterator does not
 sta::worst_slack_cmd max
 set flop_sums [dict create]

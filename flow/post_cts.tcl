@@ -23,6 +23,8 @@ estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 estimate_parasitics -placement
 
+source $::env(FLOW_ROOT)/flow/clock_arrivals.tcl
+
 # Mean register clock arrival of a clock, in ps
 proc mean_register_arrival { clock } {
   set total 0.0
@@ -123,9 +125,13 @@ estimate_parasitics -placement
 # three SRAM pins stayed up to 8 ps late on the strongest buffer at the leaf
 # tap. The settings therefore add chains from the upper tap, a small buffer
 # ahead of the SRAM buffer, whose delays fill the step between the two taps.
-# Every buffer is timed at each setting below, all SRAMs at once, and each
-# keeps the setting that brings its pin nearest 15 ps ahead of the register
-# mean.
+# Every buffer is timed at each setting below, all SRAMs at once, in each
+# corner against that corner's register mean. An SRAM keeps the setting with
+# the least time outside the window of 0 to 30 ps early summed over the
+# corners, and among equals the one nearest 15 ps early. Tuned at the slow
+# corner alone (runs 014 to 019), one pin came 14 ps early at SS and 9 ps
+# late at FF in run 019: its branch has more wire than the registers' and
+# gains less at the fast corner.
 set settings {
   {leaf BUFx24_ASAP7_75t_L} {leaf BUFx12_ASAP7_75t_L} {leaf BUFx6f_ASAP7_75t_L}
   {upper BUFx24_ASAP7_75t_L} {upper BUFx12_ASAP7_75t_L} {upper BUFx6f_ASAP7_75t_L} {upper BUFx4f_ASAP7_75t_L}
@@ -182,16 +188,38 @@ foreach setting $settings {
     connect_sram_setting $buffer $pre $pre_net [dict get $taps $name $tap] $masters
   }
   estimate_parasitics -placement
-  set core_mean [mean_register_arrival clk_core]
+  update_clock_arrivals
+  set core_means [register_means clk_core]
   foreach entry $sram_buffers {
     lassign $entry name buffer
-    set offset [expr { [get_property [get_pins $name/clk] arrival_max_rise] - $core_mean }]
-    dict lappend errors $name [list [expr { abs($offset + 15.0) }] $setting]
+    set miss 0.0
+    set centre 0.0
+    set offsets {}
+    set arrivals [rise_arrivals [get_pins $name/clk] clk_core]
+    dict for {scene mean} $core_means {
+      if { ![dict exists $arrivals $scene] } {
+        utl::error FLW 964 "SRAM $name has no clk_core arrival in scene $scene"
+      }
+      set offset [expr { [dict get $arrivals $scene] - $mean }]
+      lappend offsets [format %.1f $offset]
+      set miss [expr { $miss + max(0.0, $offset) + max(0.0, -30.0 - $offset) }]
+      set centre [expr { $centre + abs($offset + 15.0) }]
+    }
+    dict lappend errors $name [list $miss $centre $setting $offsets]
   }
 }
+puts "post_cts: SRAM offsets in the scenes [dict keys $core_means]"
 foreach entry $sram_buffers {
   lassign $entry name buffer
-  lassign [lindex [lsort -real -index 0 [dict get $errors $name]] 0] error setting
+  set best ""
+  foreach candidate [dict get $errors $name] {
+    lassign $candidate miss centre
+    if { $best eq "" || $miss < $best_miss - 0.05 || ($miss < $best_miss + 0.05 && $centre < $best_centre) } {
+      lassign $candidate best_miss best_centre best best_offsets
+    }
+  }
+  set setting $best
+  puts "post_cts: $name offsets $best_offsets ps, [format %.1f $best_miss] ps outside the window"
   lassign [dict get $pre_buffers $name] pre pre_net
   set tap [lindex $setting 0]
   set masters [lrange $setting 1 end]
@@ -205,12 +233,15 @@ foreach entry $sram_buffers {
 estimate_parasitics -placement
 
 # Report the SRAM clock offsets
-set core_mean [mean_register_arrival clk_core]
+update_clock_arrivals
+set core_means [register_means clk_core]
 foreach entry $::hfe_sram_clocks {
   set name [lindex $entry 0]
-  set arrival [get_property [get_pins $name/clk] arrival_max_rise]
-  puts [format "post_cts: %s clock %.1f ps against the register mean %.1f ps" $name \
-    [expr { $arrival - $core_mean }] $core_mean]
+  set arrivals [rise_arrivals [get_pins $name/clk] clk_core]
+  dict for {scene mean} $core_means {
+    puts [format "post_cts: %s clock %.1f ps against the register mean %.1f ps in %s" $name \
+      [expr { [dict get $arrivals $scene] - $mean }] $mean $scene]
+  }
 }
 
 # Balance clk_cfg to clk_core
