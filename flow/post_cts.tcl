@@ -54,9 +54,14 @@ proc clock_root_net { net } {
 # Hang the SRAM clock pins on the register tree
 # An SRAM clock pin loads as much as 50 flops, so each gets a BUFx24 of its own
 # as a sibling of a leaf buffer. Of the four leaf buffers of its tree nearest
-# the pin that clock registers, the one clocked earliest gives its input net,
-# and the new buffer sits beside it and drives the wire to the pin. The stronger buffer
-# and the early branch bring the pin 0 to 30 ps ahead of the registers.
+# the pin that clock registers, the one clocked earliest gives its input net.
+# The new buffer sits at the SRAM's edge beside the clock pin, so that the
+# wire from the tap carries only the buffer's input. Placed beside the leaf
+# buffer, it drove that wire into the SRAM's pin, and the wire's delay, the
+# same at every corner, left the snapshot banks, two to a leaf, about 20 ps
+# later against the registers at the fast corner than at the slow one
+# (run 021's first clock tree stage; run 019 routed: 14 ps early at SS and
+# 10 ps late at FF on one bank).
 set leaves {}
 foreach inst [$block getInsts] {
   if { ![string match clkbuf_leaf_* [$inst getName]] } {
@@ -111,10 +116,22 @@ foreach entry $::hfe_sram_clocks {
   [$buffer findITerm A] connect [[$best findITerm A] getNet]
   [$buffer findITerm Y] connect $buffer_net
   $clock_pin connect $buffer_net
-  set leaf_box [$best getBBox]
-  $buffer setLocation [$leaf_box xMax] [$leaf_box yMin]
+  # just outside the macro edge nearest the pin; legalization finds the site
+  set macro_box [$sram getBBox]
+  set width [$buffer_master getWidth]
+  set height [$buffer_master getHeight]
+  set edges [list \
+    [list [expr { $pin_x - [$macro_box xMin] }] [expr { [$macro_box xMin] - $width - 500 }] [expr { $pin_y - $height / 2 }]] \
+    [list [expr { [$macro_box xMax] - $pin_x }] [expr { [$macro_box xMax] + 500 }] [expr { $pin_y - $height / 2 }]] \
+    [list [expr { $pin_y - [$macro_box yMin] }] [expr { $pin_x - $width / 2 }] [expr { [$macro_box yMin] - $height - 500 }]] \
+    [list [expr { [$macro_box yMax] - $pin_y }] [expr { $pin_x - $width / 2 }] [expr { [$macro_box yMax] + 500 }]]]
+  lassign [lindex [lsort -integer -index 0 $edges] 0] distance buffer_x buffer_y
+  set core [$block getCoreArea]
+  set buffer_x [expr { max([$core xMin], min([$core xMax] - $width, $buffer_x)) }]
+  set buffer_y [expr { max([$core yMin], min([$core yMax] - $height, $buffer_y)) }]
+  $buffer setLocation $buffer_x $buffer_y
   $buffer setPlacementStatus PLACED
-  puts "post_cts: $name clock buffered beside [$best getName]"
+  puts "post_cts: $name clock buffered at its pin, tapped beside [$best getName]"
   lappend sram_buffers [list $name $buffer]
   incr index
 }
