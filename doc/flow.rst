@@ -192,7 +192,7 @@ Each functional clock gets a tree of its own behind its scan clock multiplexer, 
 - Reads ``constraints/func.sdc`` again with ``::clock_tree_built`` set, so that the port budgets count from the built tree. ORFS unsets ``SDC_FILE`` after synthesis, so the path is passed as ``HFE_FUNC_SDC``.
 - Leaves ``scan_en`` free (``unset_case_analysis``), so that the shift paths between scan flops get hold repair in this stage and the next. The written ``4_cts.sdc`` keeps it free, and sign-off's modes hold it at 0 or 1.
 - Buffers ``scan_en`` (``repair_design``), which was a constant in the placement repair. This runs ahead of the edits below, because after them it stopped on a pin that the timer still held for a removed cell (ORD-2018).
-- Gives each SRAM clock pin a buffer of its own beside a leaf buffer of the clk_core tree. Of the four leaf buffers nearest the pin that clock registers, the earliest is chosen. The new buffer is then timed on that leaf's input net and on the net one level up, in BUFx24, BUFx12, BUFx6f and BUFx4f, and on the upper net behind a BUFx2 or BUFx4f, and keeps the setting that brings the pin nearest 15 ps ahead of the register mean. A tree level is about 50 ps, too coarse for the window of 0 to 30 ps without the choice of drive and the chains.
+- Gives each SRAM clock pin a buffer of its own, tapped from the clk_core tree beside a leaf buffer and placed at the macro's edge beside the clock pin, so that the wire from the tap carries only the buffer's input (run 021: driven into the SRAM pin, that wire left the snapshot banks 10 to 20 ps later against the registers at FF than at SS). Of the four leaf buffers nearest the pin that clock registers, the earliest is chosen. The new buffer is then timed on that leaf's input net and on the net one level up, in BUFx24, BUFx12, BUFx6f and BUFx4f, and on the upper net behind a BUFx2 or BUFx4f, at both corners against each corner's register mean. Each SRAM keeps the setting with the least time outside the window of 0 to 30 ps early summed over the corners, then the one nearest 15 ps early. A tree level is about 50 ps, too coarse for the window without the choice of drive and the chains.
 - Balances clk_cfg to clk_core. Paths between the two are timed as synchronous, so the earlier tree gets BUFx4f buffers at its root until the mean register arrivals lie within 15 ps.
 - Balances clk_adc to clk_core in shift mode, where clk_scan drives every tree. A probe clock on clk_scan with scan_mode at 1 gives each domain's mean register arrival, and BUFx4f buffers go in ahead of the scan clock input of the clk_adc multiplexer until clk_adc lies within 10 ps of clk_core. The functional clk_adc path does not pass them. Without them the clk_adc tree arrived about 100 ps early, and every shift path from an ADC FIFO flop into clk_core missed hold (run 014).
 - Reorders every chain by clock leaf. Within each domain segment the flops of one leaf net follow each other, and the first and last flop keep their places, so the lockup latches and ports stay as stitched. Buffers left without a load are removed.
@@ -211,7 +211,7 @@ Repair of the routed design (ECO)
 
 The stock flow repairs one mode, on estimated wires. ``flow/eco.tcl`` reads the router's database (``5_3_fillcell.odb``) and times it in both of sign-off's modes at once, func and shift, each at the slow and fast corners, on wires extracted from the routed layout with the platform's extraction rules. OpenSTA holds each mode's constraints apart (``read_sdc -mode``). The shift mode is read without its port budgets, because reading them stopped OpenSTA in a trial (ORD-2018). The repair needs only that mode's register paths, the scan chains and the synchronizer inputs, and sign-off times the ports in both modes. The stage then does the following.
 
-#. It opens an incremental global route and sizes each SRAM clock buffer from BUFx4f to BUFx24, for an SRAM clock pin 0 to 30 ps ahead of the mean clk_core register arrival at both corners, since the clock tree stage tuned them on estimated wires at the slow corner alone.
+#. It opens an incremental global route and sizes each SRAM clock buffer from BUFx4f to BUFx24, for an SRAM clock pin 0 to 30 ps ahead of the mean clk_core register arrival at both corners, since the clock tree stage tuned them on estimated wires.
 #. It repairs slew and capacitance with 10% margin, setup in func mode with 10 ps, and hold in every scene with 15 ps. The hold repair is the only one that sees shift mode, since the flow's other repairs time func mode alone. Because the shift mode is read without its port budgets, the stage gives the scan_in ports a plain hold budget in that mode, the smaller of the two corners' mean clk_scan register arrivals, so that the repair sees the scan_in paths (run 020). The hold repair can leave a few endpoints (RSZ-0064), so each register data pin that still misses hold in any scene then gets a BUFx2 ahead of it, for at most four rounds; a pin with less than 30 ps of setup to spare is left and named in the log.
 #. It legalizes the new and resized cells with every other cell locked, takes the wires off each net whose pins changed or moved, closes the incremental global route and writes ``5_4_eco_grt.odb``.
 
