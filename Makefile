@@ -170,13 +170,15 @@ gds: final
 
 # Whole sign-off run and, side by side with it on the same database, the hand-off views
 # and then the project's own checks, which read the abstract. All run, and any one failing
-# fails the target. The run writes its figures to runs/signoff.csv.
+# fails the target. The run writes its figures to runs/signoff.csv. SIGNOFF_FLAGS="--record
+# --release" makes the same run the release run, which allows nothing open.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?= --record
 signoff: final
 	mkdir -p build/signoff build/own_checks; status=0; \
 	{ $(MAKE) --no-print-directory views > build/own_checks/views.txt 2>&1 || { echo "FAIL views (build/own_checks/views.txt)"; exit 1; }; \
 	  bash scripts/own_checks.sh; } > build/own_checks/summary.txt 2>&1 & own=$$!; \
-	signoff run signoff/hfe.toml --record -j $(SIGNOFF_JOBS) | tee build/signoff/hfe.txt || status=1; \
+	signoff run signoff/hfe.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) | tee build/signoff/hfe.txt || status=1; \
 	wait $$own || status=1; \
 	cat build/own_checks/summary.txt; \
 	exit $$status
