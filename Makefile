@@ -170,8 +170,9 @@ gds: final
 
 # Whole sign-off run and, side by side with it on the same database, the hand-off views
 # and then the project's own checks, which read the abstract. All run, and any one failing
-# fails the target. The run writes its figures to runs/signoff.csv. SIGNOFF_FLAGS="--record
-# --release" makes the same run the release run, which allows nothing open.
+# fails the target. The run writes its figures to runs/signoff.csv (--record). The release
+# run is one of its own, `signoff run signoff/hfe.toml --release`, once the recorded figures
+# are committed: sign-off refuses to record and release in one run.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?= --record
 signoff: final

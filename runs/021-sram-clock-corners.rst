@@ -17,4 +17,4 @@ The stage now times every setting at both corners against each corner's own regi
 
 Cause. The four NCO tables keep their offset from one corner to the other, and the four snapshot banks come 10 to 20 ps later against the registers at the fast corner. The tables each have a leaf buffer of their own close to the clock pin; the banks share one leaf buffer between two (``clkbuf_leaf_41`` and ``clkbuf_leaf_202``), so their pins lie far from it. The SRAM buffer was placed beside the leaf buffer and drove the long wire into the SRAM's clock pin, the largest clock load of the block. That wire's delay is the same at every corner while the cells' delays fall by about 40% at the fast corner, so no tap or drive among the settings brings a bank inside the window at both corners: bank 2 was best at 6.9 ps early at slow and 12.9 late at fast.
 
-Fix. The SRAM buffer now sits at the macro's edge beside the clock pin, and the long wire from the tap carries only the buffer's input (commit after d8598b6, ``flow/post_cts.tcl``). The stage was started again with it, as part of run 022.
+Fix. The SRAM buffer now sits at the macro's edge beside the clock pin, and the long wire from the tap carries only the buffer's input (commit f422766, ``flow/post_cts.tcl``). The stage was started again with it, as part of run 022, and put all eight pins 5.6 to 22.7 ps early at both corners.
