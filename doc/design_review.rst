@@ -36,12 +36,12 @@ The plan was reviewed before design work by readers who had only the requirement
      - Reserved M7 tracks drawn as obstructions in the abstract tell the top's router they are taken, and M8 via stacks with M7 pads land in the bands when the straps do not follow the band period.
      - serious
      - The bands are routing blockages inside the block, created before the grid. Via stacks through M7 stand only between bands, with the strap pitch a multiple of the band period. The abstract obstructs M7 only where the block uses it.
-     - CI floorplan check (zero M7 wires, special wires or vias in a band), ``scripts/check_abstract.py`` on the abstract of ``make views`` (no M7 shape in a band; it found the band blockages written as obstructions, which the views session now leaves out, and passed in run 014), sign-off's ir check fed at the bump points
+     - CI floorplan check (zero M7 wires, special wires or vias in a band), ``scripts/check_abstract.py`` on the abstract of ``make views`` (no M7 shape in a band; it found the band blockages written as obstructions, which the views session now leaves out, and passed in runs 014 and 022), sign-off's ir check fed at the bump points
    * - 6
      - Registers built to 60 ps of skew and an SRAM clock pin 40 ps early span 100 ps against the 80 ps limit.
      - serious
      - Skew is measured over every sink, SRAM pins included. Registers target 40 ps and SRAM pins 0 to 30 ps early.
-     - ``scripts/clock_report.sh`` at SS, TT and FF, run on the tree (runs 008 and 009) and on the routed design by ``make own-checks`` (run 014: 40.6 ps of skew, SRAM pins up to 8.5 ps late), and the SRAM clock buffer sizing of the ECO stage (run 013)
+     - ``scripts/clock_report.sh`` at SS, TT and FF, run on the tree (runs 008 and 009) and on the routed design by ``make own-checks`` (run 014: 40.6 ps of skew, SRAM pins up to 8.5 ps late; run 022: 38.6 ps of skew, every SRAM pin 7.5 to 18.3 ps early at SS, TT and FF), the clock tree stage's SRAM buffer tuning at both corners (runs 021 and 022), and the SRAM clock buffer sizing of the ECO stage (run 013)
    * - 7
      - Tap, endcap and repair cells count as instances after placement and would pick CANCEL_TAPS = 1, cutting the canceller for cells that carry no logic.
      - serious

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``hfe`` reaches the modem top as a hard macro with a die of 243.648 x 152.550 um (run 019), its signal pins on M4 and M5 and its supply pins on M9. You place it, bring it its clocks, resets and supplies, route over it only in its M7 bands, and time it with its Liberty models. The ports and registers are described in the interface document, and the SDC of both modes with every exception in the Timing constraints chapter. The figures come from run 019, the last run through sign-off, unless a table names another run. Run 019 did not sign the block off: one shift-mode hold path from scan_in[0] misses by up to 9.2 ps, and a closing run will change some figures.
+``hfe`` reaches the modem top as a hard macro with a die of 243.648 x 152.550 um (run 022), its signal pins on M4 and M5 and its supply pins on M9. You place it, bring it its clocks, resets and supplies, route over it only in its M7 bands, and time it with its Liberty models. The ports and registers are described in the interface document, and the SDC of both modes with every exception in the Timing constraints chapter. The figures come from run 022, the closing run, whose whole sign-off run passed, unless a table names another run.
 
 Clocks
 ------
@@ -27,7 +27,7 @@ In functional operation scan_mode and scan_en must be held at 0, and clk_scan is
      - 100 MHz
      - the tester's clock, used in scan shift only
 
-The block times paths between clk_cfg and clk_core as synchronous, without an exception, and about 150 half-rate bits cross between the two trees. Inside the block the two trees are balanced, their mean register arrivals 6.8 ps apart at SS (run 019). An offset between the rising edges at the two pins adds directly to that skew.
+The block times paths between clk_cfg and clk_core as synchronous, without an exception, and about 150 half-rate bits cross between the two trees. Inside the block the two trees are balanced, their mean register arrivals 5.9 ps apart at SS (run 022). An offset between the rising edges at the two pins adds directly to that skew.
 
 The ADC bus is source synchronous. Its budget counts from the clk_adc pin, so clk_adc must reach its pin with the delay of the data at theirs, inside the window that the port budgets give. Do not balance clk_adc to the top's tree. It has no fixed phase to any other clock, and the block crosses it into clk_core only through its FIFO.
 
@@ -41,17 +41,17 @@ The budgets of the baseband and AXI ports count from the mean clock arrival at t
      - Skew at SS (ps)
      - Run
    * - clk_core
-     - 276.1, greatest 290.6 (estimate)
-     - 35.9 (estimate)
-     - 019
+     - 278.0, greatest 298.3 (estimate)
+     - 38.6 (estimate)
+     - 022
    * - clk_adc
-     - 193.0
-     - 9.1
-     - 019
+     - 193.1
+     - 8.3
+     - 022
    * - clk_cfg
-     - 282.9, within 6.8 of clk_core
-     - 48.0
-     - 019
+     - 283.9, within 5.9 of clk_core
+     - 52.9
+     - 022
 
 These arrivals were measured from the port with the SDC's BUFx4 driving cell on it and midway between the early and late derates, as the port budgets count. The models are written without the driving cell, so their clock tree arcs are smaller by that driver's delay.
 
@@ -150,9 +150,9 @@ One third of the M7 tracks over the block is reserved for the top's buses. Count
    * - First band (offset)
      - x = 1.024 to 2.016 um from the die's west edge
    * - Bands in the die
-     - 79 (run 019)
+     - 79 (run 022)
    * - M7 obstructions of the abstract
-     - 47, none in a band (run 019)
+     - 51, none in a band (run 022)
 
 Inside the block a band is a routing obstruction on M7 only, and no wire, power shape or via of the block enters it. The block uses the tracks next to a band at the layer's minimum spacing, so your wires must stay on the reserved tracks. The abstract obstructs M7 only where the block uses it and leaves the bands open.
 
@@ -172,14 +172,14 @@ The limit of 3% static drop per rail is the block's share of the supply budget. 
      - Value
      - Run
    * - Static drop, VDD
-     - 1.06% (7.4 mV), 35% of the block's share (estimate)
-     - 019
+     - 1.03% (7.2 mV), 34% of the block's share (estimate)
+     - 022
    * - Static drop, VSS
      - 1.64% (11.5 mV), 55% of the block's share (estimate)
-     - 019
+     - 022
    * - Power, workload at TT
      - 80.9 mW (estimate)
-     - 019
+     - 022
 
 Hand-off views
 --------------
@@ -228,7 +228,7 @@ Sign-off of the top takes one Liberty a corner for a hardened block, so you name
    gds = "views/hfe/hfe.gds"
    lib = { SS = "views/hfe/hfe_func_SS.lib", TT = "views/hfe/hfe_func_TT.lib", FF = "views/hfe/hfe_func_FF.lib" }
 
-The shift models serve your own timing of scan shift. The top's levels check also needs the block's own sign-off run to pass, which run 019 did not. For a flat run of your own, read ``hfe.v`` and ``hfe.spef`` with ``read_spef -path`` and the instance name. The exceptions of ``hfe_func.sdc`` name the block's registers from its own top, so they must be given the instance's path in front.
+The shift models serve your own timing of scan shift. The top's levels check also needs the block's own sign-off run to pass, which run 022 did. For a flat run of your own, read ``hfe.v`` and ``hfe.spef`` with ``read_spef -path`` and the instance name. The exceptions of ``hfe_func.sdc`` name the block's registers from its own top, so they must be given the instance's path in front.
 
 Checking the models
 ~~~~~~~~~~~~~~~~~~~
@@ -284,17 +284,17 @@ scan_mode selects clk_scan at the multiplexer of every clock tree and holds the 
    * - Chains
      - 8, from scan_in[k] to scan_out[k]
    * - Chain length
-     - 970 or 971 flops (run 019)
+     - 970 or 971 flops (run 022)
    * - Lockup latches
-     - 6 DLLx1 (run 019), each where a chain passes from one clock tree to another, clocked by the tree it leaves
+     - 6 DLLx1 (run 022), each where a chain passes from one clock tree to another, clocked by the tree it leaves
    * - Shift clock
      - clk_scan, 100 MHz (10 ns) at most
    * - Shift hold
-     - missed by 9.2 ps at SS, 8.2 ps at TT and 8.8 ps at FF on one path, scan_in[0] into the first flop of chain 0 (run 019)
+     - met: +35.7 ps at SS, +16.2 ps at TT and +3.6 ps at FF (run 022), the worst on the reset port rst_cfg_n into its synchronizer
 
 Every flop inverts, because SDFH has only a QN output, so a bit leaves its chain inverted once for each flop that it passed. The order of each chain is written to ``reports/.../scan_chains.txt``. Only shift is timed, and shift.sdc holds scan_en at 1, so capture cycles (scan_mode at 1, scan_en at 0) are constrained by neither SDC.
 
-Hold in shift mode missed on the ADC FIFO's crossings into clk_core flops in earlier runs, because in shift clk_scan reached the clk_adc tree about 100 ps before the clk_core tree (run 014). The clock tree stage now delays clk_scan into the clk_adc tree and leaves the functional clk_adc path as it was, and the ECO stage repairs the rest in shift mode (run 019). One path is left: scan_in[0] into ``u_adc_fifo.u_read_gray_sync.first_stage[0]``, the first flop of chain 0, which sits on the clk_adc tree about 32 ps after the clk_core register mean that the scan_in budget counts from; it misses by up to 9.2 ps. Until it is closed, the top must hold scan_in[0] at least 9.2 ps longer after the clk_scan edge than the port budget gives. A shift through every chain of the routed netlist passed in simulation (run 019).
+Hold in shift mode missed on the ADC FIFO's crossings into clk_core flops in earlier runs, because in shift clk_scan reached the clk_adc tree about 100 ps before the clk_core tree (run 014). The clock tree stage now delays clk_scan into the clk_adc tree and leaves the functional clk_adc path as it was, and the ECO stage repairs the rest in shift mode, the scan_in ports included, with a hold budget at or below sign-off's (runs 020 and 022). The first flop of chain 0, ``u_adc_fifo.u_read_gray_sync.first_stage[0]``, sits on the clk_adc tree about 32 ps after the clk_core register mean that the scan_in budget counts from, and its path from scan_in[0] carries hold buffers for it; keep scan_in within its budget. A shift through every chain of the routed netlist passed in simulation (run 022).
 
 Estimates
 ---------
@@ -308,8 +308,8 @@ fakeram7_256x32 and fakeram_256x64 have only a typical Liberty view (0.7 V, 25 C
      - Value
      - Run
    * - SRAM clock pins against the mean register arrival
-     - 21.5 to 13.1 ps early at SS, 17.4 ps early to 0.4 ps late at TT, 15.2 ps early to 8.9 ps late at FF
-     - 019
+     - 18.3 to 13.9 ps early at SS, 17.7 to 9.8 ps early at TT, 18.0 to 7.5 ps early at FF
+     - 022
    * - Memory power in the IR analysis
      - 1.2 mW for each table bank, 2.0 mW for each snapshot bank
      - assumed in ``signoff/hfe.limits.toml``

@@ -2,60 +2,70 @@
 
 sanderling-hfe is the receive front end of a coherent optical modem. It captures the real IF samples of two polarizations at 4.25 GS/s, mixes them to complex baseband with one parallel NCO and its SRAM tables, decimates by two with half-band filters, removes the image with an adaptive widely linear canceller, and hands two complex 10+10-bit samples per polarization per cycle to the equalizer. A fourth-power frequency detector and a PI loop filter steer the NCO to track IF drift. Firmware reaches the block over AXI4-Lite. The block is built flat on ASAP7 at 1.0625 GHz with four clocks, two modes and eight SRAM macros.
 
-![Routed layout of run 019, cells coloured by unit](runs/019-closing-run.png)
+![Routed layout of run 022, cells coloured by unit](runs/022-closing-run.png)
 
 ## Status
 
-The block is not signed off. The last whole sign-off run (run 019, `make signoff` at commit f947faa, from a rebuild on the fixed outline with the ECO stage in the path to the GDS) ended SIGNOFF FAIL with 27 checks passed and one failed: slack, on a single endpoint. Hold in shift mode misses by 9.2 ps at SS, 8.2 at TT and 8.8 at FF from the scan_in[0] port into the first flop of chain 0, which sits on the clk_adc tree; the ECO stage reads shift mode without its port budgets, so its repair does not see that path. Setup is met (+11.2 ps at SS), every slew, capacitance and fanout limit is met, and the die is the fixed 37,169 um2. The project's clock report fails at TT and FF on one SRAM clock pin (0.4 and 8.9 ps late), and its TT hold check on the same scan_in[0] path. The hand-off views were written from run 019's database and their six timing models match the flat block. Release 1.0 has not been made, since sign-off has not passed. signoff/pending lists every miss.
+The block is signed off. The closing run (run 022, `make signoff` at commit e0673f1, a rebuild from an empty build folder) ended SIGNOFF PASS with signoff/pending empty, and every project check run beside it on the same database passed: the clock report at SS, TT and FF, TT hold in both modes, hold buffers, Vt mix, utilization, the abstract, scan shift through all 8 chains and the four-state reset check. The release run, `signoff run signoff/hfe.toml --release` at commit 9e9d2d9 on run 022's database, ended SIGNOFF PASS with nothing open, and the hand-off views were written from that database at the same commit. This is release 1.0, at commit 9e9d2d9.
 
-CANCEL_TAPS is 1. The first synthesis of the complete RTL counted 104,172 logic cells at CANCEL_TAPS = 1 and 130,275 at 2 (run 003), against a plan of about 50,000, so 1 is the value that comes nearest. The units other than the cancellers hold about 77,000 logic cells by themselves: the detector and the two half-band decimators are each two to three times their estimates. The current RTL gives 102,207 logic cells and 112,334 standard cells after the clock tree stage (run 009).
+What run 022 changed against run 019: the ECO stage gives the scan_in ports their shift-mode hold budget, so its repair closes the scan_in[0] path that missed by up to 9.2 ps (run 020); and the clock tree stage tunes each SRAM clock buffer at both corners and places it at its SRAM's clock pin, so that every SRAM pin lies 0 to 30 ps ahead of the register mean at every corner (run 021).
 
-RTL freeze is declared from this commit, with the outline fixed at a die of 243.648 x 152.550 um (37,168 um2), which gave 52.0% starting utilization. Coverage is 99.5% of lines and 98.7% of branches, and CI holds both at 90%.
+CANCEL_TAPS is 1. The first synthesis of the complete RTL counted 104,172 logic cells at CANCEL_TAPS = 1 and 130,275 at 2 (run 003), against a plan of about 50,000, so 1 is the value that comes nearest. The units other than the cancellers hold about 77,000 logic cells by themselves: the detector and the two half-band decimators are each two to three times their estimates. The current RTL gives 103,642 logic cells in sign-off's count and 113,702 placed standard cells (run 022).
 
-Figures of run 019 come from commit f947faa; bench and coverage figures from the sign-off run's bench, coverage and mutants checks of the same run.
+RTL freeze was declared with the outline fixed at a die of 243.648 x 152.550 um (37,168 um2), which gave 52.0% starting utilization. Coverage is 99.5% of lines and 98.7% of branches, and CI holds both at 90%.
+
+Figures of run 022 come from commit e0673f1 (flow inputs of commit f422766); bench, coverage and mutant figures from the sign-off run's bench, coverage and mutants checks of the same run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, complex output samples per core cycle | at least 4 | 4.000 | bench run workload |
 | Frequency loop latency, core cycles | at most 22 | 21 (model: 21) | bench run stepped_if |
-| Setup, func, routed, SS | met | +11.2 ps | run 019 |
-| Setup, func, TT and FF; setup, shift, every corner | met | met | run 019 |
-| Hold, func, routed, SS, TT and FF | met | met | run 019 |
-| Hold, shift, routed | met | -9.2 ps at SS, -8.2 at TT, -8.8 at FF, on one endpoint (scan_in[0] port) | run 019 |
-| Slew, capacitance, fanout | met | met at every corner | run 019 |
-| Clock skew per domain, all sinks | at most 80 ps | 35.9 ps (clk_core, SS), 9.1 (clk_adc), 48.0 (clk_cfg) | run 019 |
-| Clock insertion delay | at most 350 ps | 290.6 ps (clk_core, SS) | run 019 |
-| SRAM clock pins against the register mean | 0 to 30 ps early | 21.5 to 13.1 ps early at SS, 17.4 early to 0.4 late at TT, 15.2 early to 8.9 late at FF | run 019 |
-| clk_cfg balanced to clk_core | plan: within 30 ps | 6.8 ps at SS | run 019 |
-| Hold buffers | under 8% of cell area | 3.14% (4,563 cells) | run 019 |
-| SLVT cells | at most 25% | 18.45% | run 019 |
-| Static IR drop per rail | at most 3% | worst rail 1.64% (11.5 mV), at 80.9 mW | run 019 |
-| Router violations, overflow | none | none (route and ECO stages) | run 019 |
-| DRC (80 of 400 windows), LVS, routing (no open, short or rule marker), macros, placement, grid, power, equivalence, gate simulation, size, structure, crossings, clocks, SDC, constrained, exceptions, corners, parasitics, electrical, goals | pass | pass | run 019 |
-| RTL match | pass | pass | run 019 |
-| Scan shift through every chain of the routed netlist | pass | pass (8 chains) | run 019 |
-| Outline | 1.6:1 at 52%, die at most 37,169 um2 | 243.648 x 152.550 um die (37,169 um2), 54.57% utilization routed | run 019 |
+| Setup, func, routed, SS | met | +11.2 ps | run 022 |
+| Setup, func, TT and FF; setup, shift, every corner | met | +126.0 ps TT, +172.9 ps FF; shift at least +4.1 ns | run 022 |
+| Hold, func, routed, SS / TT / FF | met | +41.8 / +24.9 / +14.8 ps | run 022 |
+| Hold, shift, routed, SS / TT / FF | met | +35.7 / +16.2 / +3.6 ps | run 022 |
+| Slew, capacitance, fanout | met | met at every corner | run 022 |
+| Clock skew per domain, all sinks | at most 80 ps | 38.6 ps (clk_core, SS), 8.3 (clk_adc), 52.9 (clk_cfg) | run 022 |
+| Clock insertion delay | at most 350 ps | 298.3 ps (clk_core, SS) | run 022 |
+| SRAM clock pins against the register mean | 0 to 30 ps early | 18.3 to 13.9 ps early at SS, 17.7 to 9.8 at TT, 18.0 to 7.5 at FF | run 022 |
+| clk_cfg balanced to clk_core | plan: within 30 ps | 5.9 ps at SS | run 022 |
+| Hold buffers | under 8% of cell area | 3.12% (4,530 cells, 462.2 um2) | run 022 |
+| SLVT cells | at most 25% | 18.47% | run 022 |
+| Static IR drop per rail | at most 3% | worst rail 1.64% (11.5 mV, VSS), VDD 1.03%, at 80.9 mW | run 022 |
+| Router violations, overflow | none | none (route and ECO stages) | run 022 |
+| DRC (80 of 400 windows), LVS, routing (no open, short or rule marker), macros, placement, grid, power, equivalence, gate simulation, size, structure, crossings, clocks, SDC, constrained, exceptions, corners, parasitics, electrical, goals | pass | pass | run 022 |
+| RTL match | pass | pass | run 022 |
+| Scan shift through every chain of the routed netlist | pass | pass (8 chains, 970 or 971 flops, 6 lockup latches) | run 022 |
+| Outline | 1.6:1 at 52%, die at most 37,169 um2 | 243.648 x 152.550 um die (37,169 um2), 54.57% utilization routed | run 022 |
 | Logic cells at first synthesis | about 50,000 (estimate) | 104,172 at CANCEL_TAPS = 1 | run 003 |
-| Coverage of lines and branches | at least 90% | 99.5%, 98.7% | sign-off coverage check |
-| Mutants caught by the bench | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | sign-off mutants check |
+| Coverage of lines and branches | at least 90% | 99.5%, 98.7% | sign-off coverage check, run 022 |
+| Mutants caught by the bench | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | sign-off mutants check, run 022 |
 
 ## Exit criteria of the specification
 
 | Exit criterion | State | Evidence |
 |---|---|---|
-| Sign-off passes at every corner in both modes | not met: SIGNOFF FAIL, slack only (one shift hold endpoint) | run 019, `build/signoff/hfe.txt` of `make signoff`; excerpt in runs/019-closing-run.rst |
-| A TT hold report on the routed design shows no violation | func mode met; shift mode misses by 8.2 ps on one endpoint | run 019, `scripts/hold_tt.sh` (`build/own_checks/hold_tt.log`); excerpt in runs/019-closing-run.rst |
-| Cells added for hold repair under 8% of area | met: 4,563 cells, 465.2 um2, 3.14% of standard-cell area | run 019, `scripts/measure.sh hold_buffers` (`build/own_checks/hold_buffers.log`) |
-| Frequency-loop latency within 22 cycles, lock held under a stepped IF offset | met: 21 cycles, lock held | bench run stepped_if, sign-off's bench check of run 019 |
-| GDS, abstract, timing model and SDC of both modes from the signed-off database | written from run 019's database (not signed off); six models match the flat block within 1% of the period | `make views` in run 019 (`build/views/MANIFEST`, commit f947faa) |
+| Sign-off passes at every corner in both modes | met: SIGNOFF PASS, 28 checks, slack at SS, TT and FF in func and shift | run 022, `build/signoff/hfe.txt` of `make signoff`; excerpt in runs/022-closing-run.rst; release run at commit 9e9d2d9 (`build/signoff/release/report.json`) |
+| A TT hold report on the routed design shows no violation | met: func +24.9 ps, shift +16.4 ps, no violation | run 022, `scripts/hold_tt.sh` (`build/own_checks/hold_tt.log`); excerpt in runs/022-closing-run.rst |
+| Cells added for hold repair under 8% of area | met: 4,530 cells, 462.2 um2, 3.12% of standard-cell area | run 022, `scripts/measure.sh hold_buffers` (`build/own_checks/hold_buffers.log`) |
+| Frequency-loop latency within 22 cycles, lock held under a stepped IF offset | met: 21 cycles, lock held | bench run stepped_if, sign-off's bench check of run 022 |
+| GDS, abstract, timing model and SDC of both modes from the signed-off database | met: written from run 022's database; six models match the flat block within 1% of the period | `make views` (`build/views/MANIFEST`, commit 9e9d2d9, clean checkout) |
+
+## Release
+
+Release 1.0 is commit 9e9d2d9. Its release run, `signoff run signoff/hfe.toml --release --out build/signoff/release`, judged run 022's database (`6_final.odb`, SHA-256 8f6f98f9...) and ended:
+
+    SIGNOFF PASS hfe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its record check passed (17 items) against runs/signoff.csv, which the closing run's `make signoff` wrote. What was run for the release: the whole `make signoff` from an empty build folder (rebuild, ECO, final stage, views, the sign-off run with --record and every project check), then the release run, then `make views` again at the release commit so that the manifest names it with a clean checkout (`build/views/MANIFEST`: commit 9e9d2d9, no changes; six models match the flat block within 1% of the period). What was not run: the DRC deck on the 320 windows that sign-off does not draw, the kit's LVS through the flow's `make lvs` (it fails as installed; sign-off's own LVS check passed), and a timing run of the block inside a modem top. The commits after 9e9d2d9 change only the README, the documents and the records.
 
 ## Open items
 
-- Hold in shift mode misses by 8.2 to 9.2 ps on one endpoint at every corner: the scan_in[0] port into u_adc_fifo.u_read_gray_sync.first_stage[0], the first flop of chain 0, on the clk_adc tree (run 019). The ECO stage reads shift mode without its port budgets, because reading them stopped OpenSTA in a trial (ORD-2018), so its hold repair did not see port paths. The 9 register crossings of run 018 are repaired. The ECO stage now gives the scan_in ports a shift-mode hold budget, and its repair closed the five scan_in paths with seven buffers before routing (run 020, commit 93a9571); that repair has not been routed and signed off yet.
-- The ECO stage routes every signal net again from the repaired guides, because a router in a session of its own drew over the kept wires (run 019). It converges as the route stage does, in about 50 minutes.
-- One SRAM clock pin is 0.4 ps late at TT and 8.9 ps late at FF against the window of 0 to 30 ps early (run 019); at SS every pin is inside it.
-- The placer sets out the two polarization chains by itself, and they cross between decimator and canceller (run 016). The floorplan chapter describes the layout as placed.
 - The DRC deck ran on 80 of the die's 400 windows, as sign-off draws them.
+- Hold in shift mode at FF is met by 3.6 ps, on the reset port rst_cfg_n into its synchronizer (run 022); the block leaves little margin there for a top whose flat timing reads hold a few ps worse than the block alone.
+- The ECO stage routes every signal net again from the repaired guides, because a router in a session of its own drew over the kept wires (run 019). Its routing costs as much as the route stage's (69 and 77 minutes in run 022).
+- The snapshot banks' SRAM clock pins still gain about 10 ps against the registers from SS to FF, since the wire from their shared leaf buffer to the SRAM buffer remains (run 022); they are inside the window at every corner.
+- The placer sets out the two polarization chains by itself, and they cross between decimator and canceller (run 016). The floorplan chapter describes the layout as placed.
 - The clock script leaves the clock gates' own clock pins out of skew and insertion, since each is a node of its tree ahead of its registers. With them, clk_core spans 140 ps (run 011).
 - The placement check of CI accepts two kinds of check_setup items by name: the asynchronous reset ports, which the SDC bounds by set_max_delay to their synchronizers, and clk_scan, which case analysis keeps out of func mode. Any other item fails it.
 - The FIFO's overflow toggle has no reset, because a write-side reset must not look like a fault. It is unknown in a four-state simulation until the first overflow, and STATUS.OVERFLOW stays 0 there.
@@ -63,6 +73,8 @@ Figures of run 019 come from commit f947faa; bench and coverage figures from the
 - The one-tap image canceller improves the image rejection of the model from about -22.6 dB to about -27 dB. A second tap (CANCEL_TAPS = 2) would take the design to 130,275 logic cells.
 - The cell counts of the plan were estimates and are far off: the detector and the decimators hold two to three times the estimated cells. No size parameter value reaches 50,000.
 - The scan shift simulation cannot see two neighbours of one chain swapped, because the chain keeps its length and inversion count.
+- The hand-off SPEF is the kit's one extraction corner, which serves SS, TT and FF; there is no SPEF per corner.
+- Timing, power and IR figures that touch the SRAMs rest on their typical-only models and are estimates.
 
 ## Using the repository
 
@@ -73,6 +85,7 @@ Figures of run 019 come from commit f947faa; bench and coverage figures from the
 | Flow through placement, the clock trees, routing and the GDS | `make place`, `make cts`, `make route`, `make final` |
 | Repair of the routed design in both modes, in three sessions, read by the final stage | `make eco` |
 | Whole sign-off run and the project's checks of the routed design | `make signoff` |
+| Release run, once the figures that `make signoff` records are committed | `signoff run signoff/hfe.toml --release --out build/signoff/release` |
 | Project checks of the routed design alone | `make own-checks` |
 | Hand-off views (timing model per corner and mode, abstract, netlist, SPEF, SDC, GDS, model check, manifest) | `make views` |
 | Four-state reset check | `make xcheck` |
