@@ -102,3 +102,11 @@ TT hold report of the project script (``scripts/hold_tt.sh``), its summary lines
    shift  TT           16.4           0  6_final.spef
    PASS hold_tt_shift
    PASS hold_tt
+
+Release run
+-----------
+
+With the recorded figures committed, ``signoff run signoff/hfe.toml --release --out build/signoff/release`` judged the same database at commit 9e9d2d9, and ``make views`` wrote the views again beside it so that their manifest names that commit with a clean checkout (the six models again matched the flat block within 1% of the period)::
+
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS hfe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

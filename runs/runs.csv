@@ -26,3 +26,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 020-scan-in-budget-trial,2026-12-22,93a9571,eco,11.3,0,9.5,,,,,repair on run 019's database with the scan_in hold budget in shift mode, through legalization only: 7 BUFx2 on five scan_in paths; shift hold +9.5 / +15.3 ps SS / FF in the ECO's timing
 021-sram-clock-corners,2026-12-22,d8598b6,cts,,,,,,,,clock tree stage with SRAM buffers tuned at both corners; stopped after its report: the snapshot banks 10 to 20 ps later at FF than at SS against the registers (wire from the leaf into the SRAM pin); bank 2 6.9 ps early slow and 12.9 late fast
 022-closing-run,2026-12-23,e0673f1,signoff,11.2,0,3.6,0,0,14803.1,113702,rebuild with SRAM clock buffers at their pins tuned at both corners and the scan_in budget in the ECO: SIGNOFF PASS (28 passed); pending empty; every project check passes
+022-release,2026-12-23,9e9d2d9,release,11.2,0,3.6,0,0,14803.1,113702,release run on run 022's database: SIGNOFF PASS (29 passed, record check included); views rewritten at the release commit
