@@ -57,7 +57,7 @@ Release 1.0 is commit 9e9d2d9. Its release run, `signoff run signoff/hfe.toml --
 
     SIGNOFF PASS hfe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Its record check passed (17 items) against runs/signoff.csv, which the closing run's `make signoff` wrote. What was run for the release: the whole `make signoff` from an empty build folder (rebuild, ECO, final stage, views, the sign-off run with --record and every project check), then the release run, then `make views` again at the release commit so that the manifest names it with a clean checkout (`build/views/MANIFEST`: commit 9e9d2d9, no changes; six models match the flat block within 1% of the period). What was not run: the DRC deck on the 320 windows that sign-off does not draw, the kit's LVS through the flow's `make lvs` (it fails as installed; sign-off's own LVS check passed), and a timing run of the block inside a modem top. The commits after 9e9d2d9 change only the README, the documents and the records.
+Its record check passed (17 items) against runs/signoff.csv, which the closing run's `make signoff` wrote. What was run for the release: the whole `make signoff` from an empty build folder (rebuild, ECO, final stage, views, the sign-off run with --record and every project check), then the release run, then `make views` again at the release commit so that the manifest names it with a clean checkout (`build/views/MANIFEST`: commit 9e9d2d9, no changes; six models match the flat block within 1% of the period). What was not run: the DRC deck on the 320 windows that sign-off does not draw, the kit's LVS through the flow's `make lvs` (it fails as installed; sign-off's own LVS check passed), and a timing run of the block inside a modem top. `make ci` (through `.ci/run` with an empty HOME) passed at the release commit: 9 passed, 0 failed. The commits after 9e9d2d9 change only the README, the documents and the records.
 
 ## Open items
 
