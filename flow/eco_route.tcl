@@ -13,18 +13,38 @@ set_propagated_clock [all_clocks]
 # its guide on top of the wires that were kept, and its first pass ended with
 # 2.7 million violations and broken nets (run 019). Without the old wires it
 # routes the block as the route stage does, on the repaired global route.
+# HFE_ECO_ROUTE=touched instead keeps the wires of the untouched nets and
+# takes their guides off, so that only the nets without wires are routed, and
+# HFE_ECO_EXTRA_NETS names a file of further nets whose wires are taken off
+# (those that report DRT-1231). On run 022's database that router was killed
+# for lack of memory in its first pass (run 023).
+set block [ord::get_db_block]
+set touched_only [expr { [info exists ::env(HFE_ECO_ROUTE)] && $::env(HFE_ECO_ROUTE) eq "touched" }]
+set extra {}
+if { [info exists ::env(HFE_ECO_EXTRA_NETS)] } {
+  set handle [open $::env(HFE_ECO_EXTRA_NETS)]
+  set extra [split [string trim [read $handle]] "\n"]
+  close $handle
+}
 set destroyed 0
-foreach net [[ord::get_db_block] getNets] {
+set kept 0
+foreach net [$block getNets] {
   if { [$net isSpecial] } {
     continue
   }
   set wire [$net getWire]
-  if { $wire ne "NULL" } {
+  if { $wire eq "NULL" } {
+    continue
+  }
+  if { $touched_only && [$net getName] ni $extra } {
+    $net clearGuides
+    incr kept
+  } else {
     odb::dbWire_destroy $wire
     incr destroyed
   }
 }
-puts "eco: wires taken off $destroyed nets"
+puts "eco: wires taken off $destroyed nets, kept on $kept nets"
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1]
 if { [env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER] } {
   lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)

@@ -27,3 +27,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 021-sram-clock-corners,2026-12-22,d8598b6,cts,,,,,,,,clock tree stage with SRAM buffers tuned at both corners; stopped after its report: the snapshot banks 10 to 20 ps later at FF than at SS against the registers (wire from the leaf into the SRAM pin); bank 2 6.9 ps early slow and 12.9 late fast
 022-closing-run,2026-12-23,e0673f1,signoff,11.2,0,3.6,0,0,14803.1,113702,rebuild with SRAM clock buffers at their pins tuned at both corners and the scan_in budget in the ECO: SIGNOFF PASS (28 passed); pending empty; every project check passes
 022-release,2026-12-23,9e9d2d9,release,11.2,0,3.6,0,0,14803.1,113702,release run on run 022's database: SIGNOFF PASS (29 passed, record check included); views rewritten at the release commit
+023-eco-touched-trial,2026-12-23,7d6f673,eco,,,,,,,,ECO routing of the 99 touched nets only on run 022's repaired database at 8 threads: router killed for lack of memory at 36 GB before 30% of its first pass; the full reroute is kept
