@@ -73,7 +73,7 @@ check_inputs = missing="$(filter-out $(wildcard $(1)),$(1))"; \
 	if [ -n "$$missing" ]; then echo "Missing flow inputs: $$missing"; exit 1; fi
 forget = rm -f $(foreach stage,$(1),$(STAMPS)/$(stage)-*)
 
-.PHONY: synth floorplan global_place place cts route eco final gds signoff own-checks views ci-flow ci xcheck reports clean
+.PHONY: synth floorplan global_place place cts route eco final gds signoff own-checks views ci-flow ci xcheck equiv equiv-proof reports clean
 
 synth: $(STAMPS)/synth-$(SYNTH_HASH)
 floorplan: $(STAMPS)/floorplan-$(FLOORPLAN_HASH)
@@ -200,6 +200,21 @@ ci-flow: global_place
 # Every check of the continuous integration
 ci:
 	bash scripts/ci.sh
+
+# Module simulations of the rewritten units against release 1.0, which stand in
+# for the proofs that do not finish
+equiv:
+	bash tests/equiv/halfband.sh --sim-only
+	bash tests/equiv/image_canceller_sim.sh
+	bash tests/equiv/freq_detector.sh --sim-only
+
+# Sequential equivalence runs against release 1.0, each partition bounded in time
+equiv-proof:
+	status=0; \
+	bash tests/equiv/halfband.sh || status=1; \
+	bash tests/equiv/image_canceller.sh || status=1; \
+	bash tests/equiv/freq_detector.sh || status=1; \
+	exit $$status
 
 # Four-state reset check in Icarus
 xcheck:

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the requirements and the plan, each working concrete cases through it: ordinary operation, limits and mode changes, and the budgets. A second reading of the plan and the requirements added the cases marked R2. Each row gives the failing case, its severity, the fix now in the specification, and the bench run, check or flow run that covers it. Bench runs are named as in the verification chapter.
+The plan was reviewed before design work by readers who had only the requirements and the plan, each working concrete cases through it: ordinary operation, limits and mode changes, and the budgets. A second reading of the plan and the requirements added the cases marked R2, and the reading of the plan's area recovery for release 1.1 added the cases marked A. Each row gives the failing case, its severity, the fix now in the specification, and the bench run, check or flow run that covers it. Bench runs are named as in the verification chapter.
 
 .. list-table::
    :header-rows: 1
@@ -159,3 +159,23 @@ The specification written from the plan changed the architecture in places (a tw
      - minor
      - A FIFO restart during a capture starts it again at word 0.
      - bench run snapshot
+   * - A1
+     - The bench does not prove the rewritten units equal. A full-scale input whose samples follow the decimator's tap signs sums to 95,888,516 before the shift and wraps a 27-bit tree, and no bench run drives it.
+     - serious
+     - The decimator's sum stays at 28 bits down to bit 0. Each rewritten module is proved equal to its 1.0 module at its ports, cycle for cycle.
+     - module equivalence runs against 1.0 (``make equiv``), and the module simulations against 1.0 with that pattern where a proof does not finish
+   * - A2
+     - Narrowing the canceller's tap registers breaks the locked-tone case, where the blind update drives the tap magnitude towards 1.
+     - serious
+     - The tap accumulators keep 28 bits and sat28. No register is narrowed without a bound in the specification.
+     - the canceller's equivalence run, and its module simulation with a tone and adaptation on that drives the taps to their bound
+   * - A3
+     - The resized outline leaves an edge far from a feed column.
+     - minor
+     - The bump array is centred on the new die, and the floorplan stops if a core edge lies more than 25 um from a feed row or column.
+     - static IR on the floorplan's grid, sign-off's ir check
+   * - A4
+     - The detector's complex squares are two squarers and a third for 2ab, not two.
+     - minor
+     - The size derivation counts three squarers for each complex square.
+     - the size derivation against the first synthesis by unit

@@ -18,6 +18,8 @@ module hfe_freq_detector (
   localparam int TREE_WIDTH = 25;
   localparam int TREE_ROWS = 25;
 
+  typedef logic [TREE_ROWS-1:0][TREE_WIDTH-1:0] rows_t;
+
   function automatic logic signed [11:0] saturate12(input logic signed [16:0] value);
     if (value[16:11] == '0 || value[16:11] == '1) begin
       return value[11:0];
@@ -28,20 +30,83 @@ module hfe_freq_detector (
     end
   endfunction
 
-  // select one partial product row, inverted where its weight is negative
-  function automatic logic [TREE_WIDTH-1:0] product_row(input logic signed [11:0] multiplicand,
-                                                         input logic select,
-                                                         input int position,
-                                                         input logic negative);
+  // Every partial product keeps its own column. A bit of negative weight is
+  // inverted, and its -2^k goes to the constant row of the tree.
+  function automatic logic product_bit(input logic bit_value, input logic negative);
+    return bit_value ^ negative;
+  endfunction
+
+  // place the square of a signed value of the given width
+  // Row i holds value[i] on the diagonal and value[i] value[j] (j > i) above
+  // it. Rows i and i + width / 2 + 1 never share a column, so they share a row.
+  function automatic rows_t square_rows(input logic [11:0] value, input int width, input logic negative);
+    rows_t                 rows;
     logic [TREE_WIDTH-1:0] row;
-    row = select ? TREE_WIDTH'(multiplicand) << position : '0;
-    return negative ? ~row : row;
+    int                    fold;
+    rows = '0;
+    fold = width / 2 + 1;
+    for (int i = 0; i < width; i++) begin
+      row = '0;
+      row[2 * i] = product_bit(value[i], negative);
+      for (int j = i + 1; j < width; j++) begin
+        row[i + j + 1] = product_bit(value[i] & value[j], negative ^ (j == width - 1));
+      end
+      rows[i % fold] = rows[i % fold] | row;
+    end
+    return rows;
+  endfunction
+
+  function automatic logic [TREE_WIDTH-1:0] square_constant(input int width, input logic negative);
+    logic [TREE_WIDTH-1:0] constant;
+    constant = '0;
+    for (int i = 0; i < width; i++) begin
+      if (negative) begin
+        constant = constant - (TREE_WIDTH'(1) << (2 * i));
+      end
+      for (int j = i + 1; j < width; j++) begin
+        if (negative ^ (j == width - 1)) begin
+          constant = constant - (TREE_WIDTH'(1) << (i + j + 1));
+        end
+      end
+    end
+    return constant;
+  endfunction
+
+  // place the product of two signed values of the given width
+  function automatic rows_t product_rows(input logic [11:0] multiplicand,
+                                         input logic [11:0] multiplier,
+                                         input int width,
+                                         input logic negative);
+    rows_t                 rows;
+    logic [TREE_WIDTH-1:0] row;
+    rows = '0;
+    for (int j = 0; j < width; j++) begin
+      row = '0;
+      for (int i = 0; i < width; i++) begin
+        row[i + j] = product_bit(multiplicand[i] & multiplier[j],
+                                 negative ^ (i == width - 1) ^ (j == width - 1));
+      end
+      rows[j] = row;
+    end
+    return rows;
+  endfunction
+
+  function automatic logic [TREE_WIDTH-1:0] product_constant(input int width, input logic negative);
+    logic [TREE_WIDTH-1:0] constant;
+    constant = '0;
+    for (int j = 0; j < width; j++) begin
+      for (int i = 0; i < width; i++) begin
+        if (negative ^ (i == width - 1) ^ (j == width - 1)) begin
+          constant = constant - (TREE_WIDTH'(1) << (i + j));
+        end
+      end
+    end
+    return constant;
   endfunction
 
   // reduce rows to a sum word and a carry word with 3:2 compressors
-  function automatic logic [2*TREE_WIDTH-1:0] carry_save(input logic [TREE_ROWS-1:0][TREE_WIDTH-1:0] rows,
-                                                         input int count);
-    logic [TREE_ROWS-1:0][TREE_WIDTH-1:0] next;
+  function automatic logic [2*TREE_WIDTH-1:0] carry_save(input rows_t rows, input int count);
+    rows_t next;
     int groups;
     while (count > 2) begin
       groups = count / 3;
@@ -99,28 +164,28 @@ module hfe_freq_detector (
 
   // The square, fourth-power and product registers hold carry-save pairs, a
   // sum word and a carry word, and the next stage completes the addition.
-  // Each row whose weight is negative is inverted, and its +1 joins the
-  // constant row together with the rounding half.
+  // A pair is kept only as wide as its value, because the sum is taken modulo
+  // the pair width and sign-extended from there.
   logic signed [9:0]  sample_i [2];
   logic signed [9:0]  sample_q [2];
-  logic        [20:0] square_re_sum [2];
-  logic        [20:0] square_re_carry [2];
-  logic        [19:0] square_im_sum [2];
-  logic        [19:0] square_im_carry [2];
+  logic        [19:0] square_real_sum [2];
+  logic        [19:0] square_real_carry [2];
+  logic        [19:0] square_imag_sum [2];
+  logic        [19:0] square_imag_carry [2];
   logic signed [11:0] square_i [2];
   logic signed [11:0] square_q [2];
-  logic        [24:0] fourth_re_sum [2];
-  logic        [24:0] fourth_re_carry [2];
-  logic        [23:0] fourth_im_sum [2];
-  logic        [23:0] fourth_im_carry [2];
+  logic        [23:0] fourth_real_sum [2];
+  logic        [23:0] fourth_real_carry [2];
+  logic        [23:0] fourth_imag_sum [2];
+  logic        [23:0] fourth_imag_carry [2];
   logic signed [11:0] fourth_i [2];
   logic signed [11:0] fourth_q [2];
   logic signed [11:0] last_i [2];
   logic signed [11:0] last_q [2];
-  logic        [24:0] cross_sum_word [2];
-  logic        [24:0] cross_carry_word [2];
-  logic        [24:0] power_sum_word [2];
-  logic        [24:0] power_carry_word [2];
+  logic        [24:0] cross_sum_pair [2];
+  logic        [24:0] cross_carry_pair [2];
+  logic        [24:0] power_sum_pair [2];
+  logic        [24:0] power_carry_pair [2];
 
   assign sample_i[0] = x_i;
   assign sample_q[0] = x_q;
@@ -128,49 +193,47 @@ module hfe_freq_detector (
   assign sample_q[1] = y_q;
 
   for (genvar p = 0; p < 2; p++) begin : g_polarization
-    logic [TREE_ROWS-1:0][TREE_WIDTH-1:0] square_re_rows;
-    logic [TREE_ROWS-1:0][TREE_WIDTH-1:0] square_im_rows;
-    logic [TREE_ROWS-1:0][TREE_WIDTH-1:0] fourth_re_rows;
-    logic [TREE_ROWS-1:0][TREE_WIDTH-1:0] fourth_im_rows;
-    logic [TREE_ROWS-1:0][TREE_WIDTH-1:0] cross_rows;
-    logic [TREE_ROWS-1:0][TREE_WIDTH-1:0] power_rows;
-    logic [2*TREE_WIDTH-1:0]              square_re_tree;
-    logic [2*TREE_WIDTH-1:0]              square_im_tree;
-    logic [2*TREE_WIDTH-1:0]              fourth_re_tree;
-    logic [2*TREE_WIDTH-1:0]              fourth_im_tree;
-    logic [2*TREE_WIDTH-1:0]              cross_tree;
-    logic [2*TREE_WIDTH-1:0]              power_tree;
-    logic signed [20:0]                   square_re;
-    logic signed [19:0]                   square_im;
-    logic signed [24:0]                   fourth_re;
-    logic signed [23:0]                   fourth_im;
+    rows_t                   square_re_rows;
+    rows_t                   square_im_rows;
+    rows_t                   fourth_re_rows;
+    rows_t                   fourth_im_rows;
+    rows_t                   cross_rows;
+    rows_t                   power_rows;
+    logic [2*TREE_WIDTH-1:0] square_re_tree;
+    logic [2*TREE_WIDTH-1:0] square_im_tree;
+    logic [2*TREE_WIDTH-1:0] fourth_re_tree;
+    logic [2*TREE_WIDTH-1:0] fourth_im_tree;
+    logic [2*TREE_WIDTH-1:0] cross_tree;
+    logic [2*TREE_WIDTH-1:0] power_tree;
+    logic signed [19:0]      square_re;
+    logic signed [19:0]      square_im;
+    logic signed [23:0]      fourth_re;
+    logic signed [23:0]      fourth_im;
 
     // square the sample, a^2 - b^2 + 64 and ab + 32
     always_comb begin
       square_re_rows = '0;
+      square_re_rows[5:0] = square_rows(12'(sample_i[p]), 10, 1'b0);
+      square_re_rows[11:6] = square_rows(12'(sample_q[p]), 10, 1'b1);
+      square_re_rows[12] = square_constant(10, 1'b0) + square_constant(10, 1'b1) + TREE_WIDTH'(64);
       square_im_rows = '0;
-      for (int j = 0; j < 10; j++) begin
-        square_re_rows[j] = product_row(12'(sample_i[p]), sample_i[p][j], j, j == 9);
-        square_re_rows[10 + j] = product_row(12'(sample_q[p]), sample_q[p][j], j, j != 9);
-        square_im_rows[j] = product_row(12'(sample_i[p]), sample_q[p][j], j, j == 9);
-      end
-      square_re_rows[20] = TREE_WIDTH'(10 + 64);
-      square_im_rows[10] = TREE_WIDTH'(1 + 32);
+      square_im_rows[9:0] = product_rows(12'(sample_i[p]), 12'(sample_q[p]), 10, 1'b0);
+      square_im_rows[10] = product_constant(10, 1'b0) + TREE_WIDTH'(32);
     end
 
-    assign square_re_tree = carry_save(square_re_rows, 21);
+    assign square_re_tree = carry_save(square_re_rows, 13);
     assign square_im_tree = carry_save(square_im_rows, 11);
 
     always_ff @(posedge clk) begin
-      square_re_sum[p] <= 21'(square_re_tree);
-      square_re_carry[p] <= 21'(square_re_tree >> TREE_WIDTH);
-      square_im_sum[p] <= 20'(square_im_tree);
-      square_im_carry[p] <= 20'(square_im_tree >> TREE_WIDTH);
+      square_real_sum[p] <= 20'(square_re_tree);
+      square_real_carry[p] <= 20'(square_re_tree >> TREE_WIDTH);
+      square_imag_sum[p] <= 20'(square_im_tree);
+      square_imag_carry[p] <= 20'(square_im_tree >> TREE_WIDTH);
     end
 
     // round the square
-    assign square_re = square_re_sum[p] + square_re_carry[p];
-    assign square_im = square_im_sum[p] + square_im_carry[p];
+    assign square_re = square_real_sum[p] + square_real_carry[p];
+    assign square_im = square_imag_sum[p] + square_imag_carry[p];
 
     always_ff @(posedge clk) begin
       square_i[p] <= saturate12(17'(square_re >>> 7));
@@ -180,29 +243,27 @@ module hfe_freq_detector (
     // square again, i^2 - q^2 + 128 and iq + 64
     always_comb begin
       fourth_re_rows = '0;
+      fourth_re_rows[6:0] = square_rows(square_i[p], 12, 1'b0);
+      fourth_re_rows[13:7] = square_rows(square_q[p], 12, 1'b1);
+      fourth_re_rows[14] = square_constant(12, 1'b0) + square_constant(12, 1'b1) + TREE_WIDTH'(128);
       fourth_im_rows = '0;
-      for (int j = 0; j < 12; j++) begin
-        fourth_re_rows[j] = product_row(square_i[p], square_i[p][j], j, j == 11);
-        fourth_re_rows[12 + j] = product_row(square_q[p], square_q[p][j], j, j != 11);
-        fourth_im_rows[j] = product_row(square_i[p], square_q[p][j], j, j == 11);
-      end
-      fourth_re_rows[24] = TREE_WIDTH'(12 + 128);
-      fourth_im_rows[12] = TREE_WIDTH'(1 + 64);
+      fourth_im_rows[11:0] = product_rows(square_i[p], square_q[p], 12, 1'b0);
+      fourth_im_rows[12] = product_constant(12, 1'b0) + TREE_WIDTH'(64);
     end
 
-    assign fourth_re_tree = carry_save(fourth_re_rows, 25);
+    assign fourth_re_tree = carry_save(fourth_re_rows, 15);
     assign fourth_im_tree = carry_save(fourth_im_rows, 13);
 
     always_ff @(posedge clk) begin
-      fourth_re_sum[p] <= 25'(fourth_re_tree);
-      fourth_re_carry[p] <= 25'(fourth_re_tree >> TREE_WIDTH);
-      fourth_im_sum[p] <= 24'(fourth_im_tree);
-      fourth_im_carry[p] <= 24'(fourth_im_tree >> TREE_WIDTH);
+      fourth_real_sum[p] <= 24'(fourth_re_tree);
+      fourth_real_carry[p] <= 24'(fourth_re_tree >> TREE_WIDTH);
+      fourth_imag_sum[p] <= 24'(fourth_im_tree);
+      fourth_imag_carry[p] <= 24'(fourth_im_tree >> TREE_WIDTH);
     end
 
     // round the fourth power
-    assign fourth_re = fourth_re_sum[p] + fourth_re_carry[p];
-    assign fourth_im = fourth_im_sum[p] + fourth_im_carry[p];
+    assign fourth_re = fourth_real_sum[p] + fourth_real_carry[p];
+    assign fourth_im = fourth_imag_sum[p] + fourth_imag_carry[p];
 
     always_ff @(posedge clk) begin
       fourth_i[p] <= saturate12(17'(fourth_re >>> 8));
@@ -213,24 +274,24 @@ module hfe_freq_detector (
 
     // form the cross products and the squares of z
     always_comb begin
-      for (int j = 0; j < 12; j++) begin
-        cross_rows[j] = product_row(fourth_q[p], last_i[p][j], j, j == 11);
-        cross_rows[12 + j] = product_row(fourth_i[p], last_q[p][j], j, j != 11);
-        power_rows[j] = product_row(fourth_i[p], fourth_i[p][j], j, j == 11);
-        power_rows[12 + j] = product_row(fourth_q[p], fourth_q[p][j], j, j == 11);
-      end
-      cross_rows[24] = TREE_WIDTH'(12);
-      power_rows[24] = TREE_WIDTH'(2);
+      cross_rows = '0;
+      cross_rows[11:0] = product_rows(fourth_q[p], last_i[p], 12, 1'b0);
+      cross_rows[23:12] = product_rows(fourth_i[p], last_q[p], 12, 1'b1);
+      cross_rows[24] = product_constant(12, 1'b0) + product_constant(12, 1'b1);
+      power_rows = '0;
+      power_rows[6:0] = square_rows(fourth_i[p], 12, 1'b0);
+      power_rows[13:7] = square_rows(fourth_q[p], 12, 1'b0);
+      power_rows[14] = square_constant(12, 1'b0) + square_constant(12, 1'b0);
     end
 
     assign cross_tree = carry_save(cross_rows, 25);
-    assign power_tree = carry_save(power_rows, 25);
+    assign power_tree = carry_save(power_rows, 15);
 
     always_ff @(posedge clk) begin
-      cross_sum_word[p] <= cross_tree[TREE_WIDTH-1:0];
-      cross_carry_word[p] <= cross_tree[TREE_WIDTH +: TREE_WIDTH];
-      power_sum_word[p] <= power_tree[TREE_WIDTH-1:0];
-      power_carry_word[p] <= power_tree[TREE_WIDTH +: TREE_WIDTH];
+      cross_sum_pair[p] <= cross_tree[TREE_WIDTH-1:0];
+      cross_carry_pair[p] <= cross_tree[TREE_WIDTH +: TREE_WIDTH];
+      power_sum_pair[p] <= power_tree[TREE_WIDTH-1:0];
+      power_carry_pair[p] <= power_tree[TREE_WIDTH +: TREE_WIDTH];
     end
   end
 
@@ -239,8 +300,8 @@ module hfe_freq_detector (
   logic        [24:0] power;
 
   always_ff @(posedge clk) begin
-    cross_sum <= cross_sum_word[0] + cross_carry_word[0] + cross_sum_word[1] + cross_carry_word[1];
-    power <= power_sum_word[0] + power_carry_word[0] + power_sum_word[1] + power_carry_word[1];
+    cross_sum <= cross_sum_pair[0] + cross_carry_pair[0] + cross_sum_pair[1] + cross_carry_pair[1];
+    power <= power_sum_pair[0] + power_carry_pair[0] + power_sum_pair[1] + power_carry_pair[1];
   end
 
   // average the power
@@ -255,7 +316,6 @@ module hfe_freq_detector (
   end
 
   // find the exponent and mantissa of the average
-  logic [34:0] leading_one;
   logic [37:0] average_padded;
   logic [5:0]  exponent_next;
   logic [2:0]  mantissa_next;
@@ -269,9 +329,10 @@ module hfe_freq_detector (
     exponent_next = '0;
     mantissa_next = '0;
     for (int position = 0; position < 35; position++) begin
-      leading_one[position] = average[position] && ((average >> (position + 1)) == '0);
-      exponent_next = exponent_next | ({6{leading_one[position]}} & 6'(position));
-      mantissa_next = mantissa_next | ({3{leading_one[position]}} & average_padded[position +: 3]);
+      if (average[position]) begin
+        exponent_next = 6'(position);
+        mantissa_next = average_padded[position +: 3];
+      end
     end
   end
 

@@ -14,6 +14,9 @@ module hfe_halfband (
   localparam int LANES = 4;
   localparam int WINDOW = 25;
   localparam int PAIRS = 6;
+  localparam int ROWS = 22;
+  localparam int OPERANDS = ROWS + 2;
+  localparam int LEVELS = 7;
 
   logic [47:0] lanes_in [2];
   logic [23:0] lanes_out [2];
@@ -49,22 +52,16 @@ module hfe_halfband (
 
       logic signed [12:0] pair_sum [PAIRS];
       logic signed [11:0] centre;
-      logic signed [27:0] product [PAIRS];
-      logic signed [27:0] centre_term;
-      logic signed [27:0] total;
-      logic signed [12:0] total_shifted;
+      logic [27:0] operand [LEVELS+1][OPERANDS];
+      logic [27:0] partial_sum;
+      logic [27:0] partial_carry;
+      logic [27:0] carried;
+      logic [12:0] total;
 
       // add the symmetric pairs
       for (genvar p = 0; p < PAIRS; p++) begin : g_pair
-        localparam logic signed [15:0] TAP = outer_tap(p);
-
         always_ff @(posedge clk) begin
           pair_sum[p] <= 13'(age[BASE + 2*p]) + 13'(age[BASE + 22 - 2*p]);
-        end
-
-        // multiply by the tap
-        always_ff @(posedge clk) begin
-          product[p] <= 28'(pair_sum[p]) * 28'(TAP);
         end
       end
 
@@ -72,23 +69,51 @@ module hfe_halfband (
         centre <= age[BASE + 11];
       end
 
-      // Add the rounding constant 2**14 to the centre term, whose low 14 bits
-      // are zero, so that no later stage needs its own adder.
-      always_ff @(posedge clk) begin
-        centre_term <= (28'(centre) <<< 14) + 28'sd16384;
+      // shift the pair sums by the signed digits of their taps
+      for (genvar r = 0; r < ROWS; r++) begin : g_row
+        assign operand[0][r] = 28'(digit_row(pair_sum[row_pair(r)], row_negative(r))) << row_shift(r);
       end
 
-      // sum the taps
-      always_ff @(posedge clk) begin
-        total <= ((product[0] + product[1]) + (product[2] + product[3]))
-               + ((product[4] + product[5]) + centre_term);
+      assign operand[0][ROWS] = 28'({~centre[11], centre[10:0]}) << 14;
+      assign operand[0][ROWS+1] = correction();
+
+      // compress three words into two at every level
+      for (genvar l = 0; l < LEVELS; l++) begin : g_level
+        localparam int COUNT = level_count(l);
+        localparam int GROUPS = COUNT / 3;
+
+        for (genvar g = 0; g < GROUPS; g++) begin : g_group
+          logic [27:0] a;
+          logic [27:0] b;
+          logic [27:0] d;
+
+          assign a = operand[l][3*g];
+          assign b = operand[l][3*g+1];
+          assign d = operand[l][3*g+2];
+          assign operand[l+1][2*g] = a ^ b ^ d;
+          assign operand[l+1][2*g+1] = ((a & b) | (a & d) | (b & d)) << 1;
+        end
+
+        for (genvar k = 3*GROUPS; k < COUNT; k++) begin : g_pass
+          assign operand[l+1][2*GROUPS+k-3*GROUPS] = operand[l][k];
+        end
       end
 
-      // shift and saturate
-      assign total_shifted = 13'(total >>> 15);
+      always_ff @(posedge clk) begin
+        partial_sum <= operand[LEVELS][0];
+        partial_carry <= operand[LEVELS][1];
+      end
+
+      // resolve the carries
+      assign carried = partial_sum + partial_carry;
 
       always_ff @(posedge clk) begin
-        lanes_out[c][12*s +: 12] <= saturate(total_shifted);
+        total <= carried[27:15];
+      end
+
+      // saturate
+      always_ff @(posedge clk) begin
+        lanes_out[c][12*s +: 12] <= saturate(total);
       end
     end
   end
@@ -104,16 +129,73 @@ module hfe_halfband (
 
   assign out_valid = valid_pipe[3];
 
-  // outer taps h[0], h[2] ... h[10], each shared by a symmetric pair
-  function automatic logic signed [15:0] outer_tap(input int pair);
-    case (pair)
-      0: return -16'sd35;
-      1: return 16'sd188;
-      2: return -16'sd547;
-      3: return 16'sd1285;
-      4: return -16'sd2936;
-      default: return 16'sd10237;
+  // Each row is a pair sum times one signed digit of its tap. The rows are
+  // ordered by shift so that the words of a group overlap.
+  function automatic int row_pair(input int row);
+    case (row)
+      0, 4, 10: return 0;
+      5, 12, 14: return 1;
+      1, 6, 11, 16: return 2;
+      2, 7, 15, 17: return 3;
+      9, 13, 18, 20: return 4;
+      default: return 5;
     endcase
+  endfunction
+
+  function automatic int row_shift(input int row);
+    case (row)
+      0, 1, 2, 3: return 0;
+      4, 5, 6, 7, 8: return 2;
+      9: return 3;
+      10, 11: return 5;
+      12: return 6;
+      13: return 7;
+      14, 15: return 8;
+      16: return 9;
+      17, 18: return 10;
+      19: return 11;
+      20: return 12;
+      default: return 13;
+    endcase
+  endfunction
+
+  function automatic logic row_negative(input int row);
+    case (row)
+      4, 5, 6, 8, 10, 11, 12, 16, 20: return 1'b1;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  // Invert the sign bit so that the row is unsigned, and for a negative digit
+  // also invert the other bits. The constant below restores both.
+  function automatic logic [12:0] digit_row(input logic [12:0] value, input logic negative);
+    if (negative) begin
+      return {value[12], ~value[11:0]};
+    end else begin
+      return {~value[12], value[11:0]};
+    end
+  endfunction
+
+  // sign and negation offsets of every row, the centre and the rounding
+  function automatic logic [27:0] correction();
+    logic [27:0] sum;
+    sum = 28'd16384 - (28'd1 << 25);
+    for (int r = 0; r < ROWS; r++) begin
+      sum = sum - (28'd1 << (12 + row_shift(r)));
+      if (row_negative(r)) begin
+        sum = sum + (28'd1 << row_shift(r));
+      end
+    end
+    return sum;
+  endfunction
+
+  function automatic int level_count(input int level);
+    int count;
+    count = OPERANDS;
+    for (int l = 0; l < level; l++) begin
+      count = 2*(count/3) + count%3;
+    end
+    return count;
   endfunction
 
   function automatic logic [11:0] saturate(input logic signed [12:0] value);

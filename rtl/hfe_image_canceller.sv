@@ -17,16 +17,88 @@ module hfe_image_canceller #(
 );
 
   localparam int SUM_WIDTH = 27 + $clog2(2 * TAPS + 1);
-  localparam int TREE_ROWS = 25;
+  localparam int TREE_ROWS = 20;
 
-  // select one partial product row, inverted where its weight is negative
-  function automatic logic [SUM_WIDTH-1:0] product_row(input logic signed [15:0] multiplicand,
-                                                        input logic select,
-                                                        input int position,
-                                                        input logic negative);
+  // recode three multiplier bits into a radix-4 digit
+  // The digit is {one, two, negative}, and its value is (-2 b2 + b1 + b0).
+  function automatic logic [2:0] booth_digit(input logic [2:0] bits);
+    logic one;
+    logic two;
+    one = bits[1] ^ bits[0];
+    two = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
+    return {one, two, bits[2]};
+  endfunction
+
+  // select one digit row of a signed multiplicand of the given width
+  // The row is the digit times the multiplicand in ones' complement. Its sign
+  // bit is inverted, so the row needs no extension, and the constant row
+  // carries the -2**(width+position) that the inversion leaves over. The +1
+  // of the row below goes into the free column two places under the row.
+  function automatic logic [SUM_WIDTH-1:0] digit_row(input logic [2:0] digit,
+                                                      input logic negate,
+                                                      input logic lower_negative,
+                                                      input logic [11:0] multiplicand,
+                                                      input int width,
+                                                      input int position);
     logic [SUM_WIDTH-1:0] row;
-    row = select ? SUM_WIDTH'(multiplicand) << position : '0;
-    return negative ? ~row : row;
+    logic                 current;
+    logic                 previous;
+    logic                 negative;
+    negative = digit[0] ^ negate;
+    row = '0;
+    if (position >= 2) begin
+      row[position - 2] = lower_negative;
+    end
+    for (int j = 0; j <= width; j++) begin
+      current = multiplicand[(j < width) ? j : width - 1];
+      previous = (j == 0) ? 1'b0 : multiplicand[j - 1];
+      row[position + j] = ((digit[2] & current) | (digit[1] & previous)) ^ negative ^ (j == width);
+    end
+    return row;
+  endfunction
+
+  // sum the sign constants of the digit rows
+  function automatic logic [SUM_WIDTH-1:0] digit_constant(input int width, input int digits);
+    logic [SUM_WIDTH-1:0] total;
+    total = '0;
+    for (int i = 0; i < digits; i++) begin
+      total = total - (SUM_WIDTH'(1) << (width + 2 * i));
+    end
+    return total;
+  endfunction
+
+  // select row i of a signed 10-bit square, or of its negative
+  // Row i holds a[i] on the diagonal and a[i] a[j] for every j above i. Bits of
+  // negative weight are inverted, and square_constant sums what that leaves over.
+  function automatic logic [SUM_WIDTH-1:0] square_row(input logic [9:0] value,
+                                                       input logic negate,
+                                                       input int i);
+    logic [SUM_WIDTH-1:0] row;
+    row = '0;
+    row[2 * i] = value[i] ^ negate;
+    for (int j = i + 1; j < 10; j++) begin
+      row[i + j + 1] = (value[i] & value[j]) ^ negate ^ (j == 9);
+    end
+    if (i == 0) begin
+      row[18] = value[9] ^ negate;
+    end
+    return row;
+  endfunction
+
+  function automatic logic [SUM_WIDTH-1:0] square_constant(input logic negate);
+    logic [SUM_WIDTH-1:0] total;
+    total = '0;
+    for (int i = 0; i < 10; i++) begin
+      if (negate) begin
+        total = total - (SUM_WIDTH'(1) << (2 * i));
+      end
+      for (int j = i + 1; j < 10; j++) begin
+        if (negate ^ (j == 9)) begin
+          total = total - (SUM_WIDTH'(1) << (i + j + 1));
+        end
+      end
+    end
+    return total;
   endfunction
 
   // reduce rows to a sum word and a carry word with 3:2 compressors
@@ -101,23 +173,36 @@ module hfe_image_canceller #(
     assign tap_im[k] = accum_im[k][27:12];
   end
 
+  // recode the taps once for both samples and both parts
+  logic [7:0][2:0] digits_re [TAPS];
+  logic [7:0][2:0] digits_im [TAPS];
+
+  for (genvar k = 0; k < TAPS; k++) begin : g_digits
+    for (genvar i = 0; i < 8; i++) begin : g_digit
+      if (i == 0) begin : g_low
+        assign digits_re[k][i] = booth_digit({tap_re[k][1:0], 1'b0});
+        assign digits_im[k][i] = booth_digit({tap_im[k][1:0], 1'b0});
+      end else begin : g_high
+        assign digits_re[k][i] = booth_digit(tap_re[k][2 * i + 1:2 * i - 1]);
+        assign digits_im[k][i] = booth_digit(tap_im[k][2 * i + 1:2 * i - 1]);
+      end
+    end
+  end
+
   // multiply by the taps
   // Sample 0 is y[2t] and sample 1 is y[2t+1], so tap k of sample s meets window[k+1-s].
-  // Each tap's pair of products is held as a sum word and a carry word, and
-  // each row whose weight is negative is inverted with its +1 in the constant row.
-  logic signed [11:0]          direct_i [2];
-  logic signed [11:0]          direct_q [2];
-  logic        [SUM_WIDTH-1:0] pair_re_sum [2][TAPS];
-  logic        [SUM_WIDTH-1:0] pair_re_carry [2][TAPS];
-  logic        [SUM_WIDTH-1:0] pair_im_sum [2][TAPS];
-  logic        [SUM_WIDTH-1:0] pair_im_carry [2][TAPS];
+  // Each product has eight digit rows of the sample, and rows of equal weight
+  // from the two products sit side by side in the tree. Tap 0 also takes the
+  // direct sample and the rounding half, so the sum stage only adds words.
+  localparam logic [SUM_WIDTH-1:0] PRODUCT_CONSTANT = 2 * digit_constant(12, 8);
+  localparam logic [SUM_WIDTH-1:0] DIRECT_CONSTANT = (SUM_WIDTH'(1) << 16) - (SUM_WIDTH'(1) << 26);
+
+  logic [SUM_WIDTH-1:0] pair_re_sum [2][TAPS];
+  logic [SUM_WIDTH-1:0] pair_re_carry [2][TAPS];
+  logic [SUM_WIDTH-1:0] pair_im_sum [2][TAPS];
+  logic [SUM_WIDTH-1:0] pair_im_carry [2][TAPS];
 
   for (genvar s = 0; s < 2; s++) begin : g_product
-    always_ff @(posedge clk) begin
-      direct_i[s] <= window_i[1 - s];
-      direct_q[s] <= window_q[1 - s];
-    end
-
     for (genvar k = 0; k < TAPS; k++) begin : g_tap
       logic signed [11:0]                  sample_i;
       logic signed [11:0]                  sample_q;
@@ -131,18 +216,36 @@ module hfe_image_canceller #(
 
       // gr yi + gi yq and gi yi - gr yq
       always_comb begin
-        for (int j = 0; j < 12; j++) begin
-          rows_re[j] = product_row(tap_re[k], sample_i[j], j, j == 11);
-          rows_re[12 + j] = product_row(tap_im[k], sample_q[j], j, j == 11);
-          rows_im[j] = product_row(tap_im[k], sample_i[j], j, j == 11);
-          rows_im[12 + j] = product_row(tap_re[k], sample_q[j], j, j != 11);
+        rows_re = '0;
+        rows_im = '0;
+        rows_re[0] = digit_row(digits_re[k][0], 1'b0, 1'b0, sample_i, 12, 0);
+        rows_re[1] = digit_row(digits_im[k][0], 1'b0, 1'b0, sample_q, 12, 0);
+        rows_im[0] = digit_row(digits_im[k][0], 1'b0, 1'b0, sample_i, 12, 0);
+        rows_im[1] = digit_row(digits_re[k][0], 1'b1, 1'b0, sample_q, 12, 0);
+        for (int i = 1; i < 8; i++) begin
+          rows_re[2 * i] = digit_row(digits_re[k][i], 1'b0, digits_re[k][i - 1][0], sample_i, 12, 2 * i);
+          rows_re[2 * i + 1] = digit_row(digits_im[k][i], 1'b0, digits_im[k][i - 1][0], sample_q, 12, 2 * i);
+          rows_im[2 * i] = digit_row(digits_im[k][i], 1'b0, digits_im[k][i - 1][0], sample_i, 12, 2 * i);
+          rows_im[2 * i + 1] = digit_row(digits_re[k][i], 1'b1, !digits_re[k][i - 1][0], sample_q, 12, 2 * i);
         end
-        rows_re[24] = SUM_WIDTH'(2);
-        rows_im[24] = SUM_WIDTH'(12);
+        rows_re[16][14] = digits_re[k][7][0];
+        rows_re[17][14] = digits_im[k][7][0];
+        rows_im[16][14] = digits_im[k][7][0];
+        rows_im[17][14] = !digits_re[k][7][0];
+        rows_re[18] = PRODUCT_CONSTANT;
+        rows_im[18] = PRODUCT_CONSTANT;
+        if (k == 0) begin
+          rows_re[17][25:15] = window_i[1 - s][10:0];
+          rows_re[17][26] = !window_i[1 - s][11];
+          rows_im[17][25:15] = window_q[1 - s][10:0];
+          rows_im[17][26] = !window_q[1 - s][11];
+          rows_re[18] = PRODUCT_CONSTANT + DIRECT_CONSTANT;
+          rows_im[18] = PRODUCT_CONSTANT + DIRECT_CONSTANT;
+        end
       end
 
-      assign tree_re = carry_save(rows_re, 25);
-      assign tree_im = carry_save(rows_im, 25);
+      assign tree_re = carry_save(rows_re, 19);
+      assign tree_im = carry_save(rows_im, 19);
 
       always_ff @(posedge clk) begin
         pair_re_sum[s][k] <= SUM_WIDTH'(tree_re);
@@ -153,26 +256,33 @@ module hfe_image_canceller #(
     end
   end
 
-  // sum the products with the rounding half
+  // add the product words
   logic signed [SUM_WIDTH-1:0] sum_re [2];
   logic signed [SUM_WIDTH-1:0] sum_im [2];
 
   for (genvar s = 0; s < 2; s++) begin : g_sum
-    logic signed [SUM_WIDTH-1:0] total_re;
-    logic signed [SUM_WIDTH-1:0] total_im;
+    logic [TREE_ROWS-1:0][SUM_WIDTH-1:0] words_re;
+    logic [TREE_ROWS-1:0][SUM_WIDTH-1:0] words_im;
+    logic [2*SUM_WIDTH-1:0]              tree_re;
+    logic [2*SUM_WIDTH-1:0]              tree_im;
 
     always_comb begin
-      total_re = (SUM_WIDTH'(direct_i[s]) <<< 15) + (SUM_WIDTH'(1) <<< 16);
-      total_im = (SUM_WIDTH'(direct_q[s]) <<< 15) + (SUM_WIDTH'(1) <<< 16);
+      words_re = '0;
+      words_im = '0;
       for (int k = 0; k < TAPS; k++) begin
-        total_re = total_re + pair_re_sum[s][k] + pair_re_carry[s][k];
-        total_im = total_im + pair_im_sum[s][k] + pair_im_carry[s][k];
+        words_re[2 * k] = pair_re_sum[s][k];
+        words_re[2 * k + 1] = pair_re_carry[s][k];
+        words_im[2 * k] = pair_im_sum[s][k];
+        words_im[2 * k + 1] = pair_im_carry[s][k];
       end
     end
 
+    assign tree_re = carry_save(words_re, 2 * TAPS);
+    assign tree_im = carry_save(words_im, 2 * TAPS);
+
     always_ff @(posedge clk) begin
-      sum_re[s] <= total_re;
-      sum_im[s] <= total_im;
+      sum_re[s] <= SUM_WIDTH'(tree_re) + SUM_WIDTH'(tree_re >> SUM_WIDTH);
+      sum_im[s] <= SUM_WIDTH'(tree_im) + SUM_WIDTH'(tree_im >> SUM_WIDTH);
     end
   end
 
@@ -242,8 +352,24 @@ module hfe_image_canceller #(
     end
   end
 
+  // recode the newest output once for every lag
+  logic [4:0][2:0] output_digits_re;
+  logic [4:0][2:0] output_digits_im;
+
+  for (genvar i = 0; i < 5; i++) begin : g_output_digit
+    if (i == 0) begin : g_low
+      assign output_digits_re[i] = booth_digit({out_re[0][1:0], 1'b0});
+      assign output_digits_im[i] = booth_digit({out_im[0][1:0], 1'b0});
+    end else begin : g_high
+      assign output_digits_re[i] = booth_digit(out_re[0][2 * i + 1:2 * i - 1]);
+      assign output_digits_im[i] = booth_digit(out_im[0][2 * i + 1:2 * i - 1]);
+    end
+  end
+
   // correlate the output with its lags
   // Each correlation is held as a sum word and a carry word until the shift.
+  localparam logic [SUM_WIDTH-1:0] CORRELATION_CONSTANT = 2 * digit_constant(10, 5);
+
   logic [20:0] correlation_re_sum [TAPS];
   logic [20:0] correlation_re_carry [TAPS];
   logic [20:0] correlation_im_sum [TAPS];
@@ -256,21 +382,45 @@ module hfe_image_canceller #(
     logic [2*SUM_WIDTH-1:0]              tree_im;
 
     // ac - bd and ad + bc
+    // At lag 0 these are a**2 - b**2 and 2ab, so a squarer pair and one
+    // product serve in place of four products.
     always_comb begin
       rows_re = '0;
       rows_im = '0;
-      for (int j = 0; j < 10; j++) begin
-        rows_re[j] = product_row(16'(out_re[0]), lag_re[k][j], j, j == 9);
-        rows_re[10 + j] = product_row(16'(out_im[0]), lag_im[k][j], j, j != 9);
-        rows_im[j] = product_row(16'(out_re[0]), lag_im[k][j], j, j == 9);
-        rows_im[10 + j] = product_row(16'(out_im[0]), lag_re[k][j], j, j == 9);
+      if (k == 0) begin
+        for (int i = 0; i < 9; i++) begin
+          rows_re[2 * i] = square_row(out_re[0], 1'b0, i);
+          rows_re[2 * i + 1] = square_row(out_im[0], 1'b1, i);
+        end
+        rows_re[18] = square_constant(1'b0) + square_constant(1'b1);
+        rows_im[0] = digit_row(output_digits_re[0], 1'b0, 1'b0, 12'(out_im[0]), 10, 1);
+        for (int i = 1; i < 5; i++) begin
+          rows_im[i] = digit_row(output_digits_re[i], 1'b0, output_digits_re[i - 1][0], 12'(out_im[0]), 10, 2 * i + 1);
+        end
+        rows_im[5][9] = output_digits_re[4][0];
+        rows_im[6] = digit_constant(11, 5);
+      end else begin
+        rows_re[0] = digit_row(output_digits_re[0], 1'b0, 1'b0, 12'(lag_re[k]), 10, 0);
+        rows_re[1] = digit_row(output_digits_im[0], 1'b1, 1'b0, 12'(lag_im[k]), 10, 0);
+        rows_im[0] = digit_row(output_digits_re[0], 1'b0, 1'b0, 12'(lag_im[k]), 10, 0);
+        rows_im[1] = digit_row(output_digits_im[0], 1'b0, 1'b0, 12'(lag_re[k]), 10, 0);
+        for (int i = 1; i < 5; i++) begin
+          rows_re[2 * i] = digit_row(output_digits_re[i], 1'b0, output_digits_re[i - 1][0], 12'(lag_re[k]), 10, 2 * i);
+          rows_re[2 * i + 1] = digit_row(output_digits_im[i], 1'b1, !output_digits_im[i - 1][0], 12'(lag_im[k]), 10, 2 * i);
+          rows_im[2 * i] = digit_row(output_digits_re[i], 1'b0, output_digits_re[i - 1][0], 12'(lag_im[k]), 10, 2 * i);
+          rows_im[2 * i + 1] = digit_row(output_digits_im[i], 1'b0, output_digits_im[i - 1][0], 12'(lag_re[k]), 10, 2 * i);
+        end
+        rows_re[10][8] = output_digits_re[4][0];
+        rows_re[11][8] = !output_digits_im[4][0];
+        rows_im[10][8] = output_digits_re[4][0];
+        rows_im[11][8] = output_digits_im[4][0];
+        rows_re[12] = CORRELATION_CONSTANT;
+        rows_im[12] = CORRELATION_CONSTANT;
       end
-      rows_re[20] = SUM_WIDTH'(10);
-      rows_im[20] = SUM_WIDTH'(2);
     end
 
-    assign tree_re = carry_save(rows_re, 21);
-    assign tree_im = carry_save(rows_im, 21);
+    assign tree_re = carry_save(rows_re, (k == 0) ? 19 : 13);
+    assign tree_im = carry_save(rows_im, (k == 0) ? 7 : 13);
 
     always_ff @(posedge clk) begin
       correlation_re_sum[k] <= 21'(tree_re);
