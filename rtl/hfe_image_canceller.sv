@@ -19,6 +19,11 @@ module hfe_image_canceller #(
   localparam int SUM_WIDTH = 27 + $clog2(2 * TAPS + 1);
   localparam int TREE_ROWS = 20;
 
+  // sign of a digit, a function because Icarus takes no bit select after a variable index
+  function automatic logic digit_negative(input logic [2:0] digit);
+    return digit[0];
+  endfunction
+
   // recode three multiplier bits into a radix-4 digit
   // The digit is {one, two, negative}, and its value is (-2 b2 + b1 + b0).
   function automatic logic [2:0] booth_digit(input logic [2:0] bits);
@@ -223,10 +228,10 @@ module hfe_image_canceller #(
         rows_im[0] = digit_row(digits_im[k][0], 1'b0, 1'b0, sample_i, 12, 0);
         rows_im[1] = digit_row(digits_re[k][0], 1'b1, 1'b0, sample_q, 12, 0);
         for (int i = 1; i < 8; i++) begin
-          rows_re[2 * i] = digit_row(digits_re[k][i], 1'b0, digits_re[k][i - 1][0], sample_i, 12, 2 * i);
-          rows_re[2 * i + 1] = digit_row(digits_im[k][i], 1'b0, digits_im[k][i - 1][0], sample_q, 12, 2 * i);
-          rows_im[2 * i] = digit_row(digits_im[k][i], 1'b0, digits_im[k][i - 1][0], sample_i, 12, 2 * i);
-          rows_im[2 * i + 1] = digit_row(digits_re[k][i], 1'b1, !digits_re[k][i - 1][0], sample_q, 12, 2 * i);
+          rows_re[2 * i] = digit_row(digits_re[k][i], 1'b0, digit_negative(digits_re[k][i - 1]), sample_i, 12, 2 * i);
+          rows_re[2 * i + 1] = digit_row(digits_im[k][i], 1'b0, digit_negative(digits_im[k][i - 1]), sample_q, 12, 2 * i);
+          rows_im[2 * i] = digit_row(digits_im[k][i], 1'b0, digit_negative(digits_im[k][i - 1]), sample_i, 12, 2 * i);
+          rows_im[2 * i + 1] = digit_row(digits_re[k][i], 1'b1, !digit_negative(digits_re[k][i - 1]), sample_q, 12, 2 * i);
         end
         rows_re[16][14] = digits_re[k][7][0];
         rows_re[17][14] = digits_im[k][7][0];
@@ -395,7 +400,7 @@ module hfe_image_canceller #(
         rows_re[18] = square_constant(1'b0) + square_constant(1'b1);
         rows_im[0] = digit_row(output_digits_re[0], 1'b0, 1'b0, 12'(out_im[0]), 10, 1);
         for (int i = 1; i < 5; i++) begin
-          rows_im[i] = digit_row(output_digits_re[i], 1'b0, output_digits_re[i - 1][0], 12'(out_im[0]), 10, 2 * i + 1);
+          rows_im[i] = digit_row(output_digits_re[i], 1'b0, digit_negative(output_digits_re[i - 1]), 12'(out_im[0]), 10, 2 * i + 1);
         end
         rows_im[5][9] = output_digits_re[4][0];
         rows_im[6] = digit_constant(11, 5);
@@ -405,10 +410,10 @@ module hfe_image_canceller #(
         rows_im[0] = digit_row(output_digits_re[0], 1'b0, 1'b0, 12'(lag_im[k]), 10, 0);
         rows_im[1] = digit_row(output_digits_im[0], 1'b0, 1'b0, 12'(lag_re[k]), 10, 0);
         for (int i = 1; i < 5; i++) begin
-          rows_re[2 * i] = digit_row(output_digits_re[i], 1'b0, output_digits_re[i - 1][0], 12'(lag_re[k]), 10, 2 * i);
-          rows_re[2 * i + 1] = digit_row(output_digits_im[i], 1'b1, !output_digits_im[i - 1][0], 12'(lag_im[k]), 10, 2 * i);
-          rows_im[2 * i] = digit_row(output_digits_re[i], 1'b0, output_digits_re[i - 1][0], 12'(lag_im[k]), 10, 2 * i);
-          rows_im[2 * i + 1] = digit_row(output_digits_im[i], 1'b0, output_digits_im[i - 1][0], 12'(lag_re[k]), 10, 2 * i);
+          rows_re[2 * i] = digit_row(output_digits_re[i], 1'b0, digit_negative(output_digits_re[i - 1]), 12'(lag_re[k]), 10, 2 * i);
+          rows_re[2 * i + 1] = digit_row(output_digits_im[i], 1'b1, !digit_negative(output_digits_im[i - 1]), 12'(lag_im[k]), 10, 2 * i);
+          rows_im[2 * i] = digit_row(output_digits_re[i], 1'b0, digit_negative(output_digits_re[i - 1]), 12'(lag_im[k]), 10, 2 * i);
+          rows_im[2 * i + 1] = digit_row(output_digits_im[i], 1'b0, digit_negative(output_digits_im[i - 1]), 12'(lag_re[k]), 10, 2 * i);
         end
         rows_re[10][8] = output_digits_re[4][0];
         rows_re[11][8] = !output_digits_im[4][0];
