@@ -163,19 +163,19 @@ The specification written from the plan changed the architecture in places (a tw
      - The bench does not prove the rewritten units equal. A full-scale input whose samples follow the decimator's tap signs sums to 95,888,516 before the shift and wraps a 27-bit tree, and no bench run drives it.
      - serious
      - The decimator's sum stays at 28 bits down to bit 0. Each rewritten module is proved equal to its 1.0 module at its ports, cycle for cycle.
-     - module equivalence runs against 1.0 (``make equiv``), and the module simulations against 1.0 with that pattern where a proof does not finish
+     - the module simulation of the decimator against 1.0 with that pattern in both polarities (``make equiv``), which stands in because the decimator's equivalence run (``make equiv-proof``) does not finish; a copy with a 27-bit sum fails it
    * - A2
      - Narrowing the canceller's tap registers breaks the locked-tone case, where the blind update drives the tap magnitude towards 1.
      - serious
      - The tap accumulators keep 28 bits and sat28. No register is narrowed without a bound in the specification.
-     - the canceller's equivalence run, and its module simulation with a tone and adaptation on that drives the taps to their bound
+     - the canceller's module simulation against 1.0 at CANCEL_TAPS = 1 to 3 with a tone and adaptation on, and with taps driven onto all four saturation bounds (``make equiv``); its equivalence run proves the accumulators' partitions and leaves the four sums and the lag-0 correlation open
    * - A3
      - The resized outline leaves an edge far from a feed column.
      - minor
      - The bump array is centred on the new die, and the floorplan stops if a core edge lies more than 25 um from a feed row or column.
-     - static IR on the floorplan's grid, sign-off's ir check
+     - static IR on the floorplan's grid (``scripts/measure.sh ir_floorplan``, run 024), sign-off's ir check
    * - A4
      - The detector's complex squares are two squarers and a third for 2ab, not two.
      - minor
-     - The size derivation counts three squarers for each complex square.
+     - The size derivation counts the squarers and products that each square needs. The detector forms 2ab as a direct product, because the third squarer needs an adder ahead of its tree and takes the a**2 and b**2 bits a second time.
      - the size derivation against the first synthesis by unit

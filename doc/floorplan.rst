@@ -1,9 +1,9 @@
 Floorplan
 =========
 
-hfe is a rectangle of 1.6:1 with its long side east-west, so that samples enter at the ADC pins on the west edge and leave as baseband on the east edge. The snapshot banks sit in the two west corners and the NCO table banks in the middle band. Both mixers are placed just south of the table banks. The two polarization chains then cross on their way east, and the X canceller ends in the north-east and the Y canceller in the south-east. Clocks and resets enter at the middle of the south edge, and the host and scan ports along the north edge.
+hfe is a rectangle of 1.6:1 with its long side east-west, so that samples enter at the ADC pins on the west edge and leave as baseband on the east edge. The snapshot banks sit in the two west corners and the NCO table banks in the middle band. Both mixers are placed just south of the table banks. East of the tables, the X decimator and canceller are held in the north half and the Y decimator and canceller in the south half during global placement, with the detector between them. Clocks and resets enter at the middle of the south edge, and the host and scan ports along the north edge.
 
-The figures in this chapter come from ``flow/floorplan.py`` run on the synthesis result of the base variant (``build/flow/results/asap7/hfe/base/1_synth.odb`` with 7,189 scan flops), and the check results from the placement of that run.
+The figures in this chapter come from ``flow/floorplan.py`` run on the synthesis result of the base variant (``build/flow/results/asap7/hfe/base/1_synth.odb`` of release 1.1 with 6,709 scan flops), and the check results from the placement of that run.
 
 Outline
 -------
@@ -16,15 +16,15 @@ The core is sized so that the standard cells, counted with their scan flops, and
    * - Figure
      - Value
    * - Standard cells with scan flops
-     - 14,044.6 um2
+     - 10,521.1 um2
    * - Macros (4 x 351.1 um2 and 4 x 702.2 um2)
      - 4,213.4 um2
    * - Core
-     - 236.736 x 148.230 um, 35,091.4 um2
+     - 212.544 x 133.110 um, 28,291.7 um2
    * - Utilization at floorplan
-     - 52.03%
+     - 52.08%
    * - Die
-     - 243.648 x 152.550 um, aspect 1.597:1
+     - 219.456 x 137.430 um, aspect 1.597:1
 
 The outline is fixed at RTL freeze. From then on, run ``floorplan.py`` with ``--cell-area`` and the frozen cell area, so that a later netlist moves neither the outline nor the macros.
 
@@ -45,12 +45,12 @@ Every macro has its pins on the west edge of its own frame, on M4, with the read
      - u_snapshot.u_bank_0.u_macro
      - fakeram_256x64
      - MY
-     - 3.456, 108.000
+     - 3.456, 92.880
    * - S1
      - u_snapshot.u_bank_1.u_macro
      - fakeram_256x64
      - R0
-     - 36.396, 108.000
+     - 36.396, 92.880
    * - S2
      - u_snapshot.u_bank_2.u_macro
      - fakeram_256x64
@@ -65,22 +65,22 @@ Every macro has its pins on the west edge of its own frame, on M4, with the read
      - u_nco.u_table_0.u_macro
      - fakeram7_256x32
      - MY
-     - 73.494, 56.160
+     - 63.018, 49.680
    * - T1
      - u_nco.u_table_1.u_macro
      - fakeram7_256x32
      - R0
-     - 98.064, 56.160
+     - 87.588, 49.680
    * - T2
      - u_nco.u_table_2.u_macro
      - fakeram7_256x32
      - MY
-     - 106.434, 56.160
+     - 95.958, 49.680
    * - T3
      - u_nco.u_table_3.u_macro
      - fakeram7_256x32
      - R0
-     - 131.004, 56.160
+     - 120.528, 49.680
 
 The snapshot banks take the west corners because their capture path from the FIFO can take any number of register stages. The south pair is the north pair mirrored about the east-west axis. The table banks sit at mid-height with their group centred at 43.5% of the core width. Both mixers are placed in one band just south of them, and the NCO logic between and north of them. T1 and T2 stand back to back.
 
@@ -108,40 +108,35 @@ The channels beside the macro pins are 16.2 um wide (300 sites), rounded up to t
 Datapath placement
 ------------------
 
-The floorplan fixes the macros, pins and bands, and global placement sets out the standard cells of the two chains by itself. Both mixers share the band south of the table banks. The X decimator stays in the south half and the X canceller goes to the north-east, while the Y decimator goes to the north-west and the Y canceller to the south-east. The decimator and canceller of each chain therefore lie in opposite halves, and the two chains cross between them. Runs 006, 009 and 014 show the same arrangement, but nothing in the flow holds it, so a new netlist or new settings can move the units.
+Release 1.0 left the standard cells of the two chains to global placement. In its routed layout the X decimator lay in the south half and the X canceller in the north-east, while the Y decimator lay in the north-west and the Y canceller in the south-east, so the two chains crossed between decimator and canceller (run 016). Each such link carried 49 connections of about 136 um, and its worst paths met setup with 50.3 ps in X and 27.2 ps in Y.
+
+``flow/halves.tcl`` now fences each polarization's decimator and canceller into its own half of the core for global placement. The fences start 8 um east of the table banks and run to the east core edge, X from 10% of the core height above the middle to the north edge and Y mirrored in the south, which leaves a band of 20% of the height across the middle for the detector and the loop filter. The mixers stay free, because they share the band south of the tables. ``flow/halves_release.tcl`` removes the fences once global placement ends, so resizing, the clock tree and the repairs place their buffers anywhere.
+
+Both layouts were placed from the same floorplan of the 1.1 netlist and compared at global placement on estimated wires at the slow corner (run 024):
 
 .. list-table::
    :header-rows: 1
 
-   * - Unit
-     - Centroid (um)
-     - Cell area north of mid-height
-   * - u_mixer_x
-     - 103.4, 36.1
-     - 0.2%
-   * - u_halfband_x
-     - 152.7, 21.0
-     - 0.9%
-   * - u_canceller_x
-     - 211.7, 118.9
-     - 100.0%
-   * - u_mixer_y
-     - 94.8, 41.6
-     - 1.2%
-   * - u_halfband_y
-     - 66.4, 92.6
-     - 80.7%
-   * - u_canceller_y
-     - 193.4, 59.0
-     - 1.9%
-   * - u_freq_detector
-     - 164.0, 102.5
-     - 95.2%
-   * - u_nco
-     - 88.7, 99.0
-     - 60.5%
+   * - Figure
+     - Free placement
+     - Halves
+   * - Half-perimeter wire length, whole block
+     - 290.0 mm
+     - 287.1 mm
+   * - Wire of nets that touch the X mixer, decimator or canceller
+     - 84.1 mm
+     - 81.0 mm
+   * - Wire of nets that touch the Y mixer, decimator or canceller
+     - 81.7 mm
+     - 76.3 mm
+   * - Worst setup slack into the X decimator and canceller
+     - 305.9 and 104.7 ps
+     - 268.2 and 149.4 ps
+   * - Worst setup slack into the Y decimator and canceller
+     - 306.3 and 96.4 ps
+     - 270.0 and 136.2 ps
 
-The crossing costs wire on the link from decimator to canceller and no failing endpoint. In run 016, which measured the routed database of run 014, that link carries 49 connections with about 136 um of wire each in both chains (6.66 mm in X and 6.72 mm in Y, 5% of the wire of a chain), against 6 to 8 um a connection from mixer to decimator. Its worst paths meet setup at SS with 50.3 ps in X and 27.2 ps in Y. The two chains come out close to each other, with 128.5 mm of wire in and between the units of X and 133.7 mm in Y, and a worst setup slack of -1.2 ps in X and -3.7 ps in Y, both at endpoints in the mixers and not on a crossing path.
+The worst path of each chain gains 40 to 45 ps and each chain loses 4 to 7% of its wire, at the cost of 37 ps of the large margin into the decimators, so the flow keeps the halves.
 
 Pins
 ----
@@ -237,7 +232,7 @@ pdngen's default via arrays break the spacing rules of the sign-off deck above M
 Feed points for IR analysis
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Until the modem top fixes the position of the block, its bumps are taken to lie on a 50 um grid for each rail counted from the block origin, VDD at (25 + 50i, 25 + 50j) um and VSS at (50 + 50i, 50 + 50j) um. A bump feeds the M9 straps of its net under a 16 um pad. ``floorplan.json`` lists the feed points (42 for VDD and 36 for VSS), which go into the ``[power]`` section of ``signoff/hfe.toml`` as ``sources.VDD`` and ``sources.VSS``; ``scripts/feed_points.py --print`` prints them, and CI compares the two. The VDD bump at (25, 25) um, for example, gives ``["M9", 18.448, 25.0]``, ``["M9", 24.592, 25.0]`` and ``["M9", 30.736, 25.0]``.
+Until the modem top fixes the position of the block, its bumps are taken to lie on a 50 um grid for each rail, the two rails offset by 25 um in both directions, so that bump rows and columns of either rail follow every 25 um. ``floorplan.py`` centres this array on the die, with every bump at least half a pad (8 um) inside the die edge, so that both ends of the block have a feed nearby. On the 1.1 die the array has 9 columns and 5 rows, VDD on the odd ones counted from 1 and VSS on the even ones, and the core edges lie 2.7 um (west), 7.1 um (east) and 16.6 um (south and north) from the nearest feed row or column. ``floorplan.py`` stops if any core edge lies more than 25 um from one. A bump feeds the M9 straps of its net under a 16 um pad. ``floorplan.json`` lists the feed points (42 for VDD and 24 for VSS), which go into the ``[power]`` section of ``signoff/hfe.toml`` as ``sources.VDD`` and ``sources.VSS``; ``scripts/feed_points.py --print`` prints them, and CI compares the two. Before the outline was fixed, ``scripts/measure.sh ir_floorplan DATABASE corner=TT mode=func limit=3`` solved this grid on the detailed placement, with every cell drawing release 1.0's workload power per um2 and each SRAM the power of the specification's limits, fed only at these points. It read 1.14% on VDD and 1.69% on VSS (run 024), against 1.27% and 1.46% for the placement of release 1.0 with its own bumps, where sign-off measured 1.03% and 1.64% on the routed block. The VDD bump at (9.728, 18.715) um, for example, gives ``["M9", 6.16, 18.715]``, ``["M9", 12.304, 18.715]`` and ``["M9", 18.448, 18.715]``.
 
 Running the floorplan
 ---------------------

@@ -267,6 +267,148 @@ The first synthesis missed setup by up to 282 ps in the detector, whose square, 
 
 The testbench sees only the ports, so the figure is measured there. With the loop on, a tone at the NCO frequency and a large proportional gain, a phase step at the ADC input shows at bb at cycle t1, and the loop's reaction shows at cycle t2. The figure loop_latency_cycles is ``t2 - t1 - M`` with M = 2, and the model's stage count gives the same 21.
 
+Sizes of the arithmetic units
+-----------------------------
+
+The decimators, the detector and the cancellers held 83,100 of the 109,887 cells of the release 1.0 netlist (run 022's synthesis, buffers included). Their sizes for release 1.1 are derived here from the arithmetic that each needs. A 3:2 counter (full adder) is counted as 6 logic cells, a half adder as 3, a bit of a carry-propagate adder as 7, a partial-product or radix-4 row bit as 1 to 3 and a register bit as 1. These costs come from small registered test modules synthesized alone with the block's Yosys and ABC settings. They overstate a synthesized tree, because ABC merges counters whose inputs are equal, so the derived figures are upper estimates.
+
+Every partial-product row keeps its own width. The sign bit of a row is inverted, and the constant that this leaves is folded at elaboration into one constant row per tree, together with the rounding half. No row is sign-extended to the tree width.
+
+Decimator
+~~~~~~~~~
+
+Each tap is written in canonical signed digits: -35 = -2**5 - 2**2 + 2**0, 188 = 2**8 - 2**6 - 2**2, -547 = -2**9 - 2**5 - 2**2 + 2**0, 1285 = 2**10 + 2**8 + 2**2 + 2**0, -2936 = -2**11 - 2**10 + 2**7 + 2**3 and 10237 = 2**13 + 2**11 - 2**2 + 2**0. One output sum therefore takes 22 rows of the 13-bit pair sums, the centre row and the constant row. The product stage compresses these 24 rows with 3:2 counters into one sum word and one carry word, and the tree stage adds them in one carry-propagate adder.
+
+The sum is bounded by the samples that follow the tap signs: 2047 on the positive taps (39,804 with the centre) and -2048 on the negative ones (-7,036) give 95,888,516 before the rounding half. This lies between 2**26 and 2**27, so the sum is held at 28 bits down to bit 0, and a 27-bit sum would wrap. Bits 5:0 of the carry-save pair never carry into bit 6, so the pair is registered from bit 6 up (21 sum and 22 carry bits), and the shifted sum lies from -2927 to 2926 (13 bits).
+
+.. list-table:: Decimator, one instance
+   :header-rows: 1
+
+   * - Element
+     - Release 1.0
+     - Release 1.1
+   * - Product rows per output sum
+     - 90 sign-extended rows and 24 adders of up to 28 bits
+     - 22 rows of 13 bits, centre and constant
+   * - Registers after the product stage, per output sum
+     - 6 products and the centre term, 140 bits
+     - one carry-save pair, 43 bits
+   * - Tree stage
+     - 7-row 3:2 tree and a 28-bit adder
+     - one 22-bit adder
+   * - Derived logic cells (flops)
+     - 39,900 (1,460)
+     - 9,440 (1,020)
+
+Frequency detector
+~~~~~~~~~~~~~~~~~~
+
+The real parts a**2 - b**2, i**2 - q**2 and the power |z|**2 come from squarers. An n-bit squarer has n(n+1)/2 partial-product bits, and its rows i and i + n/2 + 1 share a row. The imaginary parts ab and iq and the two cross products stay general products. Forming 2ab as (a + b)**2 - a**2 - b**2 would need a third squarer and an adder ahead of the tree, which the square stage has no time for, and the tree would take the a**2 and b**2 bits a second time (176 bits against 100), so the direct product is kept.
+
+.. list-table:: Detector trees, one polarization
+   :header-rows: 1
+
+   * - Tree
+     - Rows (1.0)
+     - Partial products
+     - Full adders
+     - Half adders
+   * - a**2 - b**2 + 64, two 10-bit squarers
+     - 13 (21)
+     - 110
+     - 78
+     - 63
+   * - ab + 32, 10 x 10 product
+     - 11 (11)
+     - 100
+     - 67
+     - 40
+   * - i**2 - q**2 + 128, two 12-bit squarers
+     - 15 (25)
+     - 156
+     - 117
+     - 98
+   * - iq + 64, 12 x 12 product
+     - 13 (13)
+     - 144
+     - 103
+     - 52
+   * - cross product, two 12 x 12 products
+     - 25 (25)
+     - 288
+     - 245
+     - 98
+   * - power, two 12-bit squarers
+     - 15 (25)
+     - 156
+     - 117
+     - 100
+
+The trees take 954 partial products per polarization, where release 1.0 compressed 3,000 sign-extended bits, and about 13,300 cells for both polarizations. The rounding adders, the four-word sums, the power average, the leading-one search, the two partial products of N1 and the shift add about 4,150 cells, and the registers 806 flops. The derived total is 18,260 cells. The square pairs are 20 bits wide (21 in 1.0), because a**2 - b**2 + 64 lies from -2**18 + 64 to 2**18 + 64, and the fourth-power real pair 24 bits (25), because i**2 - q**2 + 128 lies from -2**22 + 128 to 2**22 + 128. Every other register keeps its width.
+
+Canceller
+~~~~~~~~~
+
+Each 16-bit tap part is recoded once into eight radix-4 digits, which serve both samples of a cycle and both output parts, so each of the four products of a sample is 8 rows of the 12-bit sample instead of 12 rows of the 16-bit tap. The direct sample and the rounding half enter the tree of tap 0, so the sum stage adds only the product words. At lag 0 the correlation is a**2 - b**2 and 2ab, one squarer pair and one product. The tap accumulators keep 28 bits and sat28, because with the loop locked on a tone the blind update drives the tap magnitude towards 1.
+
+.. list-table:: Canceller, one instance at CANCEL_TAPS = 1
+   :header-rows: 1
+
+   * - Element
+     - Release 1.0
+     - Release 1.1
+   * - Tap product trees
+     - 4 trees of 25 rows of 29 bits
+     - 4 trees of 19 rows (8 digit rows each of two products)
+   * - Sum stage
+     - direct sample, half and two product words
+     - one carry-propagate adder per part and sample
+   * - Lag-0 correlation
+     - four 10 x 10 products
+     - two 10-bit squarers and one product
+   * - Derived cells of these elements
+     - 19,980
+     - 10,510
+
+The tap update, the step shift, the accumulators, the output rounding and the registers that do not change add about 1,600 cells, so the derived canceller is 12,100 cells.
+
+Totals
+~~~~~~
+
+The first synthesis of the 1.1 RTL (run 024) counts each unit as below, cells with their buffers. The other units have the RTL of 1.0, and their counts move by a few cells with the mapping.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Units
+     - Release 1.0 synthesized
+     - Release 1.1 derived
+     - Release 1.1 synthesized
+   * - Two decimators
+     - 35,494
+     - 20,920
+     - 14,791
+   * - Two cancellers
+     - 27,808
+     - 24,200
+     - 21,872
+   * - Frequency detector
+     - 19,795
+     - 18,260
+     - 15,047
+   * - Every other unit
+     - 26,790
+     - 26,790
+     - 26,717
+   * - Block
+     - 109,887
+     - 90,170
+     - 78,427
+
+The derived block is 18% below release 1.0, and the synth_cells goal in ``signoff/hfe.toml`` is set 10% above it, at 99,187 cells. The synthesized units come in below their derived sizes because the cost of a counter is an upper estimate.
+
+At CANCEL_TAPS = 2 the 1.1 cancellers hold 20,344 and 20,498 logic cells, and the block 94,249 logic cells against 72,855 at CANCEL_TAPS = 1 (run 024). CANCEL_TAPS stays 1, the value nearest the planned size of about 50,000 instances.
+
 Memories
 --------
 
@@ -385,9 +527,9 @@ Each functional clock passes a clock multiplexer that selects clk_scan when scan
 Floorplan
 ---------
 
-The outline is a rectangle of 1.6:1 with its long side east-west, sized for 52% starting utilization of the standard cells (counted with their scan flops) and the eight macros. Samples enter at the ADC pins on the west edge and leave at the baseband pins on the east edge. The host and scan pins are on the north edge, and the clocks and resets at the middle of the south edge. The snapshot banks stand in pairs in the two west corners and the table banks in two mirrored pairs in the middle band, each pair facing a shared channel of at least 15 um. Global placement sets out the two polarization chains by itself, and they cross between their decimators and cancellers (run 016). The floorplan chapter gives the figures, the macro origins, the M7 reservation bands and the power grid.
+The outline is a rectangle of 1.6:1 with its long side east-west, sized for 52% starting utilization of the standard cells (counted with their scan flops) and the eight macros. Samples enter at the ADC pins on the west edge and leave at the baseband pins on the east edge. The host and scan pins are on the north edge, and the clocks and resets at the middle of the south edge. The snapshot banks stand in pairs in the two west corners and the table banks in two mirrored pairs in the middle band, each pair facing a shared channel of at least 15 um. Each polarization's decimator and canceller are fenced into their own half of the core during global placement, X in the north and Y in the south, so that the chains no longer cross (runs 016 and 024). The floorplan chapter gives the figures, the macro origins, the M7 reservation bands and the power grid.
 
-The outline was derived from the first synthesis of the complete RTL and is now fixed: the die is 243.648 um wide and 152.550 um high (37,168 um2, 1.597:1), with a core of 236.736 x 148.230 um, which gave 52.0% starting utilization. The floorplan check of CI fails on any other die.
+The outline of release 1.1 was derived from the first synthesis of the 1.1 RTL and is now fixed: the die is 219.456 um wide and 137.430 um high (30,160 um2, 1.597:1), with a core of 212.544 x 133.110 um, which gave 52.1% starting utilization for 10,521 um2 of cells with their scan flops. Release 1.0 had a die of 243.648 x 152.550 um. The floorplan check of CI fails on any other die.
 
 RTL freeze
 ----------

@@ -190,7 +190,48 @@ The eleven runs take about 9 seconds of RTL simulation together.
      - 21 (the model's stage count)
      - ``+test=stepped_if +level=low`` and ``+level=high``
 
-Sign-off's coverage check reaches 99.5% of the RTL's lines and 98.7% of its branches over these runs. The lines not reached are the saturation of the detector output, which no run drives, and the scan select of the clock multiplexer. The mutant check catches 30 of 30 mutants over all modules and 20 of 20 in control logic. A mutant that holds bit 1 of the AXI write address at 0 is seen only through the unaligned addresses of the axi run, which must answer SLVERR and change no register. Every run also passes on the synthesized netlist from three random starts and from all ones.
+Sign-off's coverage check reaches 99.5% of the RTL's lines (855 of 859) and 98.8% of its branches (250 of 253) over these runs with the 1.1 RTL. The lines not reached are the saturation of the detector output, which no run drives, and the scan select of the clock multiplexer. The mutant check catches 26 of 30 mutants over all modules (the bar is 85%, and 2 more were proved equivalent) and 20 of 20 in control logic. A mutant that holds bit 1 of the AXI write address at 0 is seen only through the unaligned addresses of the axi run, which must answer SLVERR and change no register. Every run also passes on the synthesized netlist from three random starts and from all ones.
+
+The four mutants that survive lie in the rewritten arithmetic. The bench and its expected words are locked, so none of them can get a better test in this release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Where
+   * - 3
+     - ``rtl/hfe_image_canceller.sv`` line 60, the inversion of a digit row stuck at 1, in the imaginary product rows of sample 1
+   * - 17
+     - ``rtl/hfe_freq_detector.sv`` line 332, bit 4 of the leading-one position of the power average stuck at 0
+   * - 21
+     - ``rtl/hfe_halfband.sv`` line 94, one input bit of a 3:2 counter of the X decimator stuck at 0
+   * - 31
+     - ``rtl/hfe_image_canceller.sv`` line 60, the previous digit's sign term of a row stuck at 0, in the real product rows of sample 1
+
+Release 1.1 against release 1.0
+-------------------------------
+
+The decimator, the canceller and the detector were rewritten for area in release 1.1, and each must equal its release 1.0 module (commit 9e9d2d9) at its ports, cycle for cycle. A bench run proves equality only for the words that it drives, so each module is also compared with its 1.0 module on its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Sequential equivalence run
+     - Module simulation against 1.0
+   * - hfe_halfband
+     - not finished: a miter with k-induction did not decide its first step in 30 minutes, for four attempts
+     - pass, 34,319 cycles: the full-scale pattern that follows the tap signs in both polarities on I and Q and on both output samples, constant full scale, a sweep across the saturation bounds, 30,000 random cycles with reset and valid toggled
+   * - hfe_image_canceller
+     - not finished: eqy proved 159 of 165 partitions at CANCEL_TAPS = 1, and the four sums and the lag-0 correlation stayed open
+     - pass at CANCEL_TAPS = 1, 2 and 3, 116,813 cycles each: full-scale samples, a tone with adaptation on, taps loaded near sqrt(2) and driven onto all four saturation bounds, 30,000 random cycles with valid, run, reset, scan_en and the step toggled
+   * - hfe_freq_detector
+     - not finished: eqy proved 57 partitions (the valid chain, the average, the exponent and reciprocal, and every stage from the sums on), and the 7 arithmetic partitions stayed open
+     - pass, 1,117,724 cycles: every input word of both polarizations, full-scale words, a decay of the average followed by full-scale bursts onto the output bounds, 40,000 random cycles with valid and reset toggled
+
+All three modules therefore rest on simulation for their arithmetic. ``make equiv`` runs the three simulations, and CI runs them together with a copy of each module that carries one planted error (a changed constant or an inverted row bit), which must fail. ``make equiv-proof`` runs the equivalence runs, each partition bounded in time; a partition that does not finish fails the run, so the target fails today.
+
+With the loop locked on a tone, the blind update brings the canceller taps to about 0.93 of full scale and no further, because the rounding of the output leaves a dead zone. The simulation therefore loads taps near sqrt(2) into both modules to reach the saturation bounds.
 
 Checks of the routed design
 ---------------------------

@@ -62,7 +62,12 @@ export PDN_TCL             = $(FLOW_ROOT)/flow/pdn.tcl
 export HOLD_SLACK_MARGIN   = 20
 
 # Placement
+# flow/halves.tcl fences each polarization's decimator and canceller into its
+# own half for global placement, and flow/halves_release.tcl removes the
+# fences before resizing (run 024).
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_ROOT)/flow/halves.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_ROOT)/flow/halves_release.tcl
 export PLACE_DENSITY = 0.60
 
 # Clock tree

@@ -19,9 +19,9 @@ MACRO_COUNT = 4
 
 UTILIZATION = 0.52
 
-# core fixed at RTL freeze, width and height in um
-# The sizing below only reports the outline that the current netlist would get.
-FROZEN_CORE_UM = (236.736, 148.230)
+# core fixed at RTL freeze, width and height in um, or None to take the sized core
+# Once fixed, the sizing below only reports the outline that the current netlist would get.
+FROZEN_CORE_UM = (212.544, 133.110)
 ASPECT_RATIO = 1.6
 MARGIN_Y_UM = 2.16
 MARGIN_X_UM = MARGIN_Y_UM * ASPECT_RATIO
@@ -41,6 +41,7 @@ TOP_STRAP_PERIODS = 2
 TOP_STRAP_UM = 2.0
 BUMP_PITCH_UM = 50.0
 BUMP_PAD_UM = 16.0
+FEED_REACH_UM = 25.0
 
 
 def fail(message):
@@ -196,9 +197,13 @@ def size_outline(figures, macros, site, tracks):
             utilization_error = abs(width * height / 1e6 / core_target - 1)
             candidates.append((utilization_error > 0.005, abs(width / height / ASPECT_RATIO - 1), width, height))
     _, _, sized_width, sized_height = min(candidates)
-    print(f"sized core: {um(sized_width)} x {um(sized_height)} um at {UTILIZATION:.0%}, "
-          f"not used: the core is fixed at {FROZEN_CORE_UM[0]} x {FROZEN_CORE_UM[1]} um")
-    core_width, core_height = (round(value * 1000) for value in FROZEN_CORE_UM)
+    if FROZEN_CORE_UM is None:
+        print(f"sized core: {um(sized_width)} x {um(sized_height)} um at {UTILIZATION:.0%}")
+        core_width, core_height = sized_width, sized_height
+    else:
+        print(f"sized core: {um(sized_width)} x {um(sized_height)} um at {UTILIZATION:.0%}, "
+              f"not used: the core is fixed at {FROZEN_CORE_UM[0]} x {FROZEN_CORE_UM[1]} um")
+        core_width, core_height = (round(value * 1000) for value in FROZEN_CORE_UM)
     if core_width % width_step or core_height % site.getHeight():
         fail("the fixed core is off the site and track grids")
     margin_x = round(MARGIN_X_UM * 1000)
@@ -400,21 +405,43 @@ def plan_pins(outline, placements):
     return groups
 
 
+def bump_positions(length):
+    # Centre one row or column of bumps every half pitch on the die, the two
+    # rails alternating, so that both ends of the block have a feed nearby.
+    step = round(BUMP_PITCH_UM * 1000) // 2
+    margin = round(BUMP_PAD_UM * 1000) // 2
+    count = (length - 2 * margin) // step + 1
+    first = (length - (count - 1) * step) // 2
+    return [first + index * step for index in range(count)]
+
+
 def plan_bumps(outline, straps):
     die_x1, die_y1 = outline["die"][2], outline["die"][3]
-    pitch = round(BUMP_PITCH_UM * 1000)
+    columns = bump_positions(die_x1)
+    rows = bump_positions(die_y1)
     reach = round(BUMP_PAD_UM * 1000) // 2 + straps["top_width"] // 2
     sources = {"VDD": [], "VSS": []}
-    for net, start, centers in (("VDD", pitch // 2, straps["power_centers"]),
-                                ("VSS", pitch, straps["ground_centers"])):
-        for y in range(start, die_y1, pitch):
-            for x in range(start, die_x1, pitch):
+    for net, parity, centers in (("VDD", 0, straps["power_centers"]), ("VSS", 1, straps["ground_centers"])):
+        for y in rows[parity::2]:
+            for x in columns[parity::2]:
                 under = [center for center in centers if abs(center - x) <= reach]
                 for center in under or [min(centers, key=lambda center: abs(center - x))]:
                     sources[net].append({"bump": [um(x), um(y)], "source": ["M9", um(center), um(y)]})
-    print(f"bumps at {BUMP_PITCH_UM:.0f} um per rail: {len(sources['VDD'])} VDD and {len(sources['VSS'])} VSS "
-          f"feed points on the M9 straps under {BUMP_PAD_UM:.0f} um pads")
-    return sources
+
+    # Check the distance from each core edge to the nearest feed
+    core_x0, core_y0, core_x1, core_y1 = outline["core"]
+    feed_x = sorted({round(point["source"][1] * 1000) for net in sources for point in sources[net]})
+    feed_y = sorted({round(point["source"][2] * 1000) for net in sources for point in sources[net]})
+    edges = {"west": min(abs(x - core_x0) for x in feed_x), "east": min(abs(x - core_x1) for x in feed_x),
+             "south": min(abs(y - core_y0) for y in feed_y), "north": min(abs(y - core_y1) for y in feed_y)}
+    print(f"bumps at {BUMP_PITCH_UM:.0f} um per rail, {len(columns)} columns and {len(rows)} rows of both rails: "
+          f"{len(sources['VDD'])} VDD and {len(sources['VSS'])} VSS feed points on the M9 straps under "
+          f"{BUMP_PAD_UM:.0f} um pads")
+    print("feed distance from the core edges: " + ", ".join(f"{edge} {um(value)} um" for edge, value in edges.items()))
+    far = [edge for edge, value in edges.items() if value > round(FEED_REACH_UM * 1000)]
+    if far:
+        fail(f"the {' and '.join(far)} core edge lies more than {FEED_REACH_UM:.0f} um from a feed row or column")
+    return sources, edges
 
 
 def write_outputs(directory, plan):
@@ -484,13 +511,13 @@ def main():
     placements, channel = place_macros(outline, macros, site, tracks)
     wires = measure_table_wires(placements, macros, outline)
     pins = plan_pins(outline, placements)
-    bumps = plan_bumps(outline, straps)
+    bumps, feed_edges = plan_bumps(outline, straps)
 
     # Write the figures
     plan = {"figures": figures, "outline": outline, "site": [site.getWidth(), site.getHeight()],
             "utilization_target": UTILIZATION, "aspect_target": ASPECT_RATIO, "channel": channel,
             "bands": bands, "straps": straps, "macros": placements, "table_wires": wires,
-            "pins": pins, "bumps": bumps}
+            "pins": pins, "bumps": bumps, "feed_edges": feed_edges}
     write_outputs(arguments.output, plan)
 
 

@@ -28,3 +28,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 022-closing-run,2026-12-23,e0673f1,signoff,11.2,0,3.6,0,0,14803.1,113702,rebuild with SRAM clock buffers at their pins tuned at both corners and the scan_in budget in the ECO: SIGNOFF PASS (28 passed); pending empty; every project check passes
 022-release,2026-12-23,9e9d2d9,release,11.2,0,3.6,0,0,14803.1,113702,release run on run 022's database: SIGNOFF PASS (29 passed, record check included); views rewritten at the release commit
 023-eco-touched-trial,2026-12-23,7d6f673,eco,,,,,,,,ECO routing of the 99 touched nets only on run 022's repaired database at 8 threads: router killed for lack of memory at 36 GB before 30% of its first pass; the full reroute is kept
+024-release-1.1-synthesis,2026-12-23,eb2d4be,global_place,0.0,0,,,,10521.1,78427,first synthesis of the 1.1 RTL (78427 cells against 109887) and its outline 219.456 x 137.430 um; halves fences kept at global placement (chains 4 to 7% less wire and 40 ps more on their worst paths); floorplan IR 1.14% VDD and 1.69% VSS

@@ -20,7 +20,7 @@ CHANNEL_MINIMUM_UM = 15.0
 ROUTING_TOP_LAYER = "M7"
 
 # outline fixed at RTL freeze, die width and height in um
-FROZEN_DIE_UM = (243.648, 152.550)
+FROZEN_DIE_UM = (219.456, 137.430)
 SUPPLY_PIN_LAYER = "M9"
 HOOKS = {"MACRO_PLACEMENT_TCL": "flow/macro_place.tcl", "IO_CONSTRAINTS": "flow/io_pins.tcl",
          "PDN_TCL": "flow/pdn.tcl"}

@@ -33,6 +33,11 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# synthesized cells, the size derived for release 1.1 with 10% in hand
+[[goal]]
+figure = "synth_cells"
+max = 99187
+
 # drivers and loads at every port
 [[timing.port]]
 name = ["*"]
@@ -107,84 +112,72 @@ reason = "scan flops are swapped in after synthesis and the chains are stitched 
 # scripts/feed_points.py --print prints them as below (CI compares the two).
 [power]
 sources.VDD = [
-  ["M9", 18.448, 25],
-  ["M9", 24.592, 25],
-  ["M9", 30.736, 25],
-  ["M9", 67.6, 25],
-  ["M9", 73.744, 25],
-  ["M9", 79.888, 25],
-  ["M9", 116.752, 25],
-  ["M9", 122.896, 25],
-  ["M9", 129.04, 25],
-  ["M9", 172.048, 25],
-  ["M9", 178.192, 25],
-  ["M9", 221.2, 25],
-  ["M9", 227.344, 25],
-  ["M9", 233.488, 25],
-  ["M9", 18.448, 75],
-  ["M9", 24.592, 75],
-  ["M9", 30.736, 75],
-  ["M9", 67.6, 75],
-  ["M9", 73.744, 75],
-  ["M9", 79.888, 75],
-  ["M9", 116.752, 75],
-  ["M9", 122.896, 75],
-  ["M9", 129.04, 75],
-  ["M9", 172.048, 75],
-  ["M9", 178.192, 75],
-  ["M9", 221.2, 75],
-  ["M9", 227.344, 75],
-  ["M9", 233.488, 75],
-  ["M9", 18.448, 125],
-  ["M9", 24.592, 125],
-  ["M9", 30.736, 125],
-  ["M9", 67.6, 125],
-  ["M9", 73.744, 125],
-  ["M9", 79.888, 125],
-  ["M9", 116.752, 125],
-  ["M9", 122.896, 125],
-  ["M9", 129.04, 125],
-  ["M9", 172.048, 125],
-  ["M9", 178.192, 125],
-  ["M9", 221.2, 125],
-  ["M9", 227.344, 125],
-  ["M9", 233.488, 125],
+  ["M9", 6.16, 18.715],
+  ["M9", 12.304, 18.715],
+  ["M9", 18.448, 18.715],
+  ["M9", 55.312, 18.715],
+  ["M9", 61.456, 18.715],
+  ["M9", 67.6, 18.715],
+  ["M9", 104.464, 18.715],
+  ["M9", 110.608, 18.715],
+  ["M9", 116.752, 18.715],
+  ["M9", 153.616, 18.715],
+  ["M9", 159.76, 18.715],
+  ["M9", 165.904, 18.715],
+  ["M9", 202.768, 18.715],
+  ["M9", 208.912, 18.715],
+  ["M9", 6.16, 68.715],
+  ["M9", 12.304, 68.715],
+  ["M9", 18.448, 68.715],
+  ["M9", 55.312, 68.715],
+  ["M9", 61.456, 68.715],
+  ["M9", 67.6, 68.715],
+  ["M9", 104.464, 68.715],
+  ["M9", 110.608, 68.715],
+  ["M9", 116.752, 68.715],
+  ["M9", 153.616, 68.715],
+  ["M9", 159.76, 68.715],
+  ["M9", 165.904, 68.715],
+  ["M9", 202.768, 68.715],
+  ["M9", 208.912, 68.715],
+  ["M9", 6.16, 118.715],
+  ["M9", 12.304, 118.715],
+  ["M9", 18.448, 118.715],
+  ["M9", 55.312, 118.715],
+  ["M9", 61.456, 118.715],
+  ["M9", 67.6, 118.715],
+  ["M9", 104.464, 118.715],
+  ["M9", 110.608, 118.715],
+  ["M9", 116.752, 118.715],
+  ["M9", 153.616, 118.715],
+  ["M9", 159.76, 118.715],
+  ["M9", 165.904, 118.715],
+  ["M9", 202.768, 118.715],
+  ["M9", 208.912, 118.715],
 ]
 sources.VSS = [
-  ["M9", 46.096, 50],
-  ["M9", 52.24, 50],
-  ["M9", 58.384, 50],
-  ["M9", 95.248, 50],
-  ["M9", 101.392, 50],
-  ["M9", 107.536, 50],
-  ["M9", 144.4, 50],
-  ["M9", 150.544, 50],
-  ["M9", 156.688, 50],
-  ["M9", 193.552, 50],
-  ["M9", 199.696, 50],
-  ["M9", 205.84, 50],
-  ["M9", 46.096, 100],
-  ["M9", 52.24, 100],
-  ["M9", 58.384, 100],
-  ["M9", 95.248, 100],
-  ["M9", 101.392, 100],
-  ["M9", 107.536, 100],
-  ["M9", 144.4, 100],
-  ["M9", 150.544, 100],
-  ["M9", 156.688, 100],
-  ["M9", 193.552, 100],
-  ["M9", 199.696, 100],
-  ["M9", 205.84, 100],
-  ["M9", 46.096, 150],
-  ["M9", 52.24, 150],
-  ["M9", 58.384, 150],
-  ["M9", 95.248, 150],
-  ["M9", 101.392, 150],
-  ["M9", 107.536, 150],
-  ["M9", 144.4, 150],
-  ["M9", 150.544, 150],
-  ["M9", 156.688, 150],
-  ["M9", 193.552, 150],
-  ["M9", 199.696, 150],
-  ["M9", 205.84, 150],
+  ["M9", 27.664, 43.715],
+  ["M9", 33.808, 43.715],
+  ["M9", 39.952, 43.715],
+  ["M9", 76.816, 43.715],
+  ["M9", 82.96, 43.715],
+  ["M9", 89.104, 43.715],
+  ["M9", 125.968, 43.715],
+  ["M9", 132.112, 43.715],
+  ["M9", 138.256, 43.715],
+  ["M9", 181.264, 43.715],
+  ["M9", 187.408, 43.715],
+  ["M9", 193.552, 43.715],
+  ["M9", 27.664, 93.715],
+  ["M9", 33.808, 93.715],
+  ["M9", 39.952, 93.715],
+  ["M9", 76.816, 93.715],
+  ["M9", 82.96, 93.715],
+  ["M9", 89.104, 93.715],
+  ["M9", 125.968, 93.715],
+  ["M9", 132.112, 93.715],
+  ["M9", 138.256, 93.715],
+  ["M9", 181.264, 93.715],
+  ["M9", 187.408, 93.715],
+  ["M9", 193.552, 93.715],
 ]
