@@ -85,7 +85,7 @@ Each stage leaves a stamp file in ``build/flow/stamps/<variant>``. The stamp is 
    * - Floorplan
      - the floorplan section of ``flow/config.mk``, ``flow/floorplan.py``, ``flow/macro_place.tcl``, ``flow/io_pins.tcl``, ``flow/m7_bands.tcl``, ``flow/pdn.tcl``
    * - Global placement
-     - the placement section of ``flow/config.mk``, ``flow/scan_stitch.tcl``
+     - the placement section of ``flow/config.mk``, ``flow/halves.tcl``, ``flow/scan_stitch.tcl``, ``flow/halves_release.tcl``
    * - Clock tree
      - the clock tree section of ``flow/config.mk``, ``flow/pre_cts.tcl``, ``flow/post_cts.tcl``
    * - Routing
@@ -173,6 +173,8 @@ The floorplan itself is described in the Floorplan chapter. ``flow/floorplan.py`
 Placement
 ~~~~~~~~~
 
+``flow/halves.tcl`` runs before the first global placement, in ``PRE_GLOBAL_PLACE_SKIP_IO_TCL``. It fences the X decimator and canceller into the north half and the Y decimator and canceller into the south half of the core east of the table banks, and leaves a band of 20% of the core height across the middle for the detector. Both global placements honour the fences, and ``flow/halves_release.tcl`` removes them in ``POST_GLOBAL_PLACE_TCL``, so that resizing, the clock tree and the repairs place their buffers freely (run 024).
+
 ``flow/scan_stitch.tcl`` runs after the first global placement, in ``POST_GLOBAL_PLACE_SKIP_IO_TCL``, when every flop has a location but the pins and the port buffers are not yet placed. It cuts the core into eight vertical strips with equal numbers of scan flops and stitches one chain in each, from ``scan_in[k]`` to ``scan_out[k]``. Within a strip, the flops of each clock tree are ordered in a serpentine of five-row bands. Where a chain passes from one clock tree to another, a DLLx1 lockup latch clocked by the earlier tree is inserted. Synchronizer first stages are put at the start of their group, so no chain ends on one. The chain order is written to ``reports/.../scan_chains.txt``. The chains invert at every flop, because SDFH has only a QN output.
 
 Clock tree
@@ -218,6 +220,8 @@ The stock flow repairs one mode, on estimated wires. ``flow/eco.tcl`` reads the 
 The detailed route of the changes runs in a session of its own (``flow/eco_route.tcl``), because the router's memory on top of the repair session's timing data outgrew the machine (run 017). It reads the guides from the database, takes the wires off every signal net and routes them all again from the guides, places the fillers again, connects the supplies and writes ``5_4_eco.odb``. Routing only the touched nets needs the repair's session, since a router in a session of its own routed every net from its guide on top of the kept wires and ended its first pass with 2.7 million violations (run 019). A third session (``flow/eco_check.tcl``) extracts the result and reports the slack of each scene in ``logs/.../5_6_eco_check.log``. The router's database stays in place, so the stage can run again from it.
 
 The stage's routing therefore costs about as much as the route stage's (49 minutes at 8 threads in run 019).
+
+With ``HFE_ECO_ROUTE=touched`` in the environment, ``flow/eco_route.tcl`` keeps the wires of the untouched nets, takes their guides off and routes only the nets without wires, and ``HFE_ECO_EXTRA_NETS`` names a file of further nets to route again. On run 022's repaired database that router visited the whole die in its first pass and was killed at 36 GB with 99 nets to route (run 023), so the stage routes every net by default.
 
 The final stage reads the ECO's result: it copies ``5_4_eco.odb`` over ``5_route.odb`` before the stock finishing steps, and its stamp follows the ECO stage's, so the GDS, the views and the sign-off run all read the repaired database. The router's own result stays in ``5_3_fillcell.odb``, which the ECO stage reads, so the ECO can run again without a new route.
 

@@ -9,28 +9,44 @@ import zlib
 import numpy
 import odb
 
-# Colour of each unit
+# Colour and legend label of each unit
 UNITS = [
-    ("u_canceller_x", (230, 25, 75)),
-    ("u_canceller_y", (245, 130, 48)),
-    ("u_halfband_x", (60, 180, 75)),
-    ("u_halfband_y", (170, 255, 195)),
-    ("u_freq_detector", (0, 130, 200)),
-    ("u_mixer_x", (145, 30, 180)),
-    ("u_mixer_y", (240, 50, 230)),
-    ("u_nco", (255, 225, 25)),
-    ("u_adc_fifo", (70, 240, 240)),
-    ("u_loop_filter", (128, 0, 0)),
-    ("u_snapshot", (0, 128, 128)),
-    ("u_regs", (170, 110, 40)),
-    ("u_cfg_bridge", (128, 128, 0)),
-    ("u_axi_slave", (255, 215, 180)),
+    ("u_canceller_x", (230, 25, 75), "CANCELLER X"),
+    ("u_canceller_y", (245, 130, 48), "CANCELLER Y"),
+    ("u_halfband_x", (60, 180, 75), "HALFBAND X"),
+    ("u_halfband_y", (170, 255, 195), "HALFBAND Y"),
+    ("u_freq_detector", (0, 130, 200), "DETECTOR"),
+    ("u_mixer_x", (145, 30, 180), "MIXER X"),
+    ("u_mixer_y", (240, 50, 230), "MIXER Y"),
+    ("u_nco", (255, 225, 25), "NCO"),
+    ("u_adc_fifo", (70, 240, 240), "ADC FIFO"),
+    ("u_loop_filter", (128, 0, 0), "LOOP FILTER"),
+    ("u_snapshot", (0, 128, 128), "SNAPSHOT"),
+    ("u_regs", (170, 110, 40), "REGS"),
+    ("u_cfg_bridge", (128, 128, 0), "CFG BRIDGE"),
+    ("u_axi_slave", (255, 215, 180), "AXI SLAVE"),
 ]
 BACKGROUND = (255, 255, 255)
 CORE = (235, 235, 235)
 OTHER = (150, 150, 150)
 MACRO = (60, 60, 60)
 PHYSICAL = (215, 215, 215)
+TEXT = (0, 0, 0)
+
+# 3 x 5 glyphs of the legend, one string of three pixels a row
+GLYPHS = {
+    "A": ["010", "101", "111", "101", "101"], "B": ["110", "101", "110", "101", "110"],
+    "C": ["011", "100", "100", "100", "011"], "D": ["110", "101", "101", "101", "110"],
+    "E": ["111", "100", "110", "100", "111"], "F": ["111", "100", "110", "100", "100"],
+    "G": ["011", "100", "101", "101", "011"], "H": ["101", "101", "111", "101", "101"],
+    "I": ["111", "010", "010", "010", "111"], "L": ["100", "100", "100", "100", "111"],
+    "M": ["101", "111", "111", "101", "101"], "N": ["110", "101", "101", "101", "101"],
+    "O": ["010", "101", "101", "101", "010"], "P": ["110", "101", "110", "100", "100"],
+    "R": ["110", "101", "110", "101", "101"], "S": ["011", "100", "010", "001", "110"],
+    "T": ["111", "010", "010", "010", "010"], "V": ["101", "101", "101", "101", "010"],
+    "X": ["101", "101", "010", "101", "101"], "Y": ["101", "101", "010", "010", "010"],
+    " ": ["000", "000", "000", "000", "000"],
+}
 
 
 def write_png(path, pixels, palette):
@@ -69,8 +85,8 @@ def main():
     height = max(1, round(die.dy() * scale))
 
     # Set up the palette
-    palette = [BACKGROUND, CORE, OTHER, MACRO, PHYSICAL] + [colour for _, colour in UNITS]
-    unit_index = {name: 5 + index for index, (name, _) in enumerate(UNITS)}
+    palette = [BACKGROUND, CORE, OTHER, MACRO, PHYSICAL, TEXT] + [colour for _, colour, _ in UNITS]
+    unit_index = {name: 6 + index for index, (name, _, _) in enumerate(UNITS)}
     pixels = numpy.zeros((height, arguments.width), dtype=numpy.uint8)
 
     def fill(box, index):
@@ -101,6 +117,27 @@ def main():
         fill(inst.getBBox(), 3)
     if placed == 0:
         sys.exit(f"layout_picture: no placed instance in {arguments.odb}")
+
+    # Add the legend below the layout
+    entries = [(unit_index[name], label) for name, _, label in UNITS] + [(3, "MACRO"), (2, "OTHER")]
+    dot = 3
+    columns = 4
+    column_width = arguments.width // columns
+    row_height = 9 * dot
+    legend = numpy.zeros((row_height * -(-len(entries) // columns) + dot, arguments.width), dtype=numpy.uint8)
+    for position, (index, label) in enumerate(entries):
+        top = (position // columns) * row_height + 2 * dot
+        left = (position % columns) * column_width + 2 * dot
+        legend[top:top + 5 * dot, left:left + 5 * dot] = index
+        x = left + 8 * dot
+        for character in label:
+            for row, bits in enumerate(GLYPHS[character]):
+                for column, bit in enumerate(bits):
+                    if bit == "1":
+                        y = top + row * dot
+                        legend[y:y + dot, x + column * dot:x + (column + 1) * dot] = 5
+            x += 4 * dot
+    pixels = numpy.vstack([pixels, legend[::-1]])
 
     write_png(arguments.png, pixels, palette)
     print(f"layout_picture: {placed} instances drawn in {arguments.png} ({arguments.width} x {height})")

@@ -83,3 +83,12 @@ On the detailed placement of this run (60.3 mW on 79,772 instances)::
    PASS ir_floorplan
 
 VSS has 24 feed points against 42 for VDD, since the five bump rows give it two, and its drop is 0.2 points above 1.0's on the same measure. Both rails stay well inside the specification's 3%, so the outline was fixed. Run with a limit of 1%, the script fails on VDD, as it must.
+
+Clock tree stage
+----------------
+
+The base variant went on from the kept global placement through resizing, detailed placement and the clock tree stage. After the stage's repair the estimated setup slack at the slow corner is +25.4 ps (one endpoint under the 30 ps margin, in the X mixer), and 37 hold buffers were added. The snapshot banks 0 and 1 have their clock pins 4.2 and 4.4 ps after the register mean at the fast corner, outside the window of 0 to 30 ps early, which the ECO stage's SRAM buffer sizing must correct.
+
+.. image:: 024-release-1.1-cts.png
+
+The picture shows the clock tree stage's database (``4_cts.odb``) with every cell coloured by unit, the legend above it. X's decimator and canceller fill the north-east, Y's the south-east, and the detector the band between them and north of the table banks.
