@@ -1,6 +1,8 @@
 Integration notes
 =================
 
+These notes describe release 1.0 (commit 9e9d2d9), whose views are the signed-off hand-off. Release 1.1 recovers area in the decimators, the detector and the cancellers with the same ports, function and latency, and is not yet signed off. Its outline is 219.456 x 137.430 um (30,160 um2). The M7 bands keep their pitch and their offset from the die's west edge (the first band from x = 1.024 to 2.016 um), and the die holds 72 of them. The assumed bump array is centred on the die, VDD and VSS each on a 50 um grid offset by 25 um from each other, which gives 42 feed points for VDD and 24 for VSS (run 024). The pin positions, insertion delays, power and the views of 1.1 replace the figures below when it is released.
+
 ``hfe`` reaches the modem top as a hard macro with a die of 243.648 x 152.550 um (run 022), its signal pins on M4 and M5 and its supply pins on M9. You place it, bring it its clocks, resets and supplies, route over it only in its M7 bands, and time it with its Liberty models. The ports and registers are described in the interface document, and the SDC of both modes with every exception in the Timing constraints chapter. The figures come from run 022, the closing run, whose whole sign-off run passed, unless a table names another run.
 
 Clocks
