@@ -29,3 +29,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 022-release,2026-12-23,9e9d2d9,release,11.2,0,3.6,0,0,14803.1,113702,release run on run 022's database: SIGNOFF PASS (29 passed, record check included); views rewritten at the release commit
 023-eco-touched-trial,2026-12-23,7d6f673,eco,,,,,,,,ECO routing of the 99 touched nets only on run 022's repaired database at 8 threads: router killed for lack of memory at 36 GB before 30% of its first pass; the full reroute is kept
 024-release-1.1-synthesis,2026-12-23,eb2d4be,global_place,0.0,0,,,,10521.1,78427,first synthesis of the 1.1 RTL (78427 cells against 109887) and its outline 219.456 x 137.430 um; halves fences kept at global placement (chains 4 to 7% less wire and 40 ps more on their worst paths); floorplan IR 1.14% VDD and 1.69% VSS
+025-release-1.1-route,2026-12-23,e10e5d7,eco,16.6,0,1.1,0,0,10948.8,81006,routed with 0 violations and no overflow; ECO repair before its routing: setup +16.6 SS, hold func +42.3/+15.1, shift +1.1/+15.1 ps SS/FF; ECO routing, final and sign-off not finished at this record
