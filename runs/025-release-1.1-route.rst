@@ -86,3 +86,14 @@ Not finished
 ------------
 
 At the time of this record the ECO stage's routing, the final stage, the views, the sign-off run and the project's checks of the repaired database had not finished, so release 1.1 has no sign-off verdict yet. The shift-mode hold margin of +1.1 ps at SS after the repair is thin against sign-off's own timing.
+
+After the ECO
+-------------
+
+The ECO's routing converged to 0 violations, and its timing session on the new extraction read setup +16.8 ps at SS, hold in func mode +41.3 / +11.7 ps and in shift mode +38.2 / +11.7 ps at SS / FF. The sign-off run of ``make signoff`` on that database then failed slack on one endpoint, with every check that had finished by the end of this record passing (lock, placement, size, design, structure, grid, crossings, equiv, bench, lvs, macros, electrical, parasitics, corners, coverage, power, clocks, constrained)::
+
+   FAIL  slack        33 of 36 items passed, 667 s
+           fail hold/shift/SS: -0.00823 ns (at least 0), rst_cfg_n to u_cfg_reset_sync.first_stage$_DFF_P_/D; 1 of 13880 endpoints miss
+           fail hold/shift/FF: -0.012206 ns (at least 0), rst_cfg_n to u_cfg_reset_sync.first_stage$_DFF_P_/D; 1 of 13880 endpoints miss
+
+This is the reset port that held release 1.0's thinnest shift-mode margin (+3.6 ps at FF). The ECO stage times shift mode without the port budgets that sign-off applies to rst_cfg_n, so its repair did not see the path. DRC, the views and the project's checks had not finished.

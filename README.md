@@ -47,7 +47,7 @@ Figures of run 022 come from commit e0673f1 (flow inputs of commit f422766); ben
 
 Release 1.1 rewrites the half-band decimator (canonical signed-digit taps compressed into one carry-save pair), the image canceller (radix-4 digits of the taps shared by both samples, squarers at lag 0) and the frequency detector (squarers, rows at their own widths), so that each is equal to its 1.0 module at its ports, cycle for cycle, with the latency of 1.0 (loop latency 21 cycles). The locked bench passes on the 1.1 RTL. The sequential equivalence runs against 1.0 did not finish for any of the three modules, so their arithmetic rests on module simulations against 1.0 (`make equiv`, in CI), as the verification chapter lists. The outline was sized again at 52% from the 1.1 synthesis and fixed at a die of 219.456 x 137.430 um, with the bump array centred on it, and each polarization's decimator and canceller are fenced into their own half for global placement.
 
-Where 1.1 stands (run 025, flow inputs of commit e10e5d7): the locked bench, coverage (99.5% of lines, 98.8% of branches) and the mutant check pass on the 1.1 RTL, with four survivors in the rewritten arithmetic that the locked bench cannot be extended to catch (listed in the verification chapter). CI passed at commit 007de82 (15 passed, 0 failed). The block is routed with no router violation and no overflow, and the ECO stage's repair closed timing on the extracted database before its own routing: setup +16.6 ps at SS, hold in func mode +42.3 / +15.1 ps and in shift mode +1.1 / +15.1 ps at SS / FF, every SRAM clock pin 1.2 to 20.0 ps early at both corners. A sign-off run on the router's database before the ECO ended SIGNOFF FAIL with 27 checks passed and only slack (hold in shift mode, up to -25.9 ps at FF, which the ECO's repair closes in its own timing) and the record of 1.0's figures failing. The ECO's routing, the final stage, the views and the sign-off run of the repaired database had not finished at this commit, so 1.1 is not signed off and 1.0 remains the signed-off release. signoff/pending lists the one known open item: the sequential equivalence runs of the three rewritten modules do not finish, and module simulations against 1.0 stand in.
+Where 1.1 stands (run 025, flow inputs of commit e10e5d7): the locked bench, coverage (99.5% of lines, 98.8% of branches) and the mutant check pass on the 1.1 RTL, with four survivors in the rewritten arithmetic that the locked bench cannot be extended to catch (listed in the verification chapter). CI passed at commit 007de82 (15 passed, 0 failed). The block is routed with no router violation and no overflow, and the ECO stage's repair closed timing on the extracted database before its own routing: setup +16.6 ps at SS, hold in func mode +42.3 / +15.1 ps and in shift mode +1.1 / +15.1 ps at SS / FF, every SRAM clock pin 1.2 to 20.0 ps early at both corners. A sign-off run on the router's database before the ECO ended SIGNOFF FAIL with 27 checks passed and only slack (hold in shift mode, up to -25.9 ps at FF, which the ECO's repair closes in its own timing) and the record of 1.0's figures failing. The sign-off run on the repaired database then missed only hold in shift mode on the rst_cfg_n port (-8.2 ps at SS, -12.2 ps at FF, listed in signoff/pending); its DRC, the views and the project checks had not finished, so 1.1 is not signed off and 1.0 remains the signed-off release. signoff/pending lists the one known open item: the sequential equivalence runs of the three rewritten modules do not finish, and module simulations against 1.0 stand in.
 
 | Figure | Release 1.0 (commit 9e9d2d9, run 022) | Release 1.1 (main, runs 024 and 025, not signed off) |
 |---|---|---|
