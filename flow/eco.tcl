@@ -75,40 +75,8 @@ foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
 set flop_means [dict map {scene total} $flop_sums { expr { $total / $flop_count } }]
 eco_note "mean clk_core register arrival: $flop_means ps over $flop_count registers"
 
-# The shift mode is read without its port budgets (see eco_timing.tcl), so its
-# hold repair did not see the scan_in ports, and scan_in[0] into the first
-# flop of chain 0, on the clk_adc tree, missed hold by 9.2 ps (run 019).
-# Sign-off counts the scan_in budget from the mean clk_scan register arrival.
-# The ports get that budget here as a plain input delay, the smaller of the
-# two corners' means, so the slow corner sees its paths up to its own mean
-# minus this one too early, and the repair errs on the side of hold. The
-# func mode's budgets on these ports have reference pins, which the sign-off
-# SDC library keeps from being replaced, so the delays are added (-add_delay)
-# in the shift mode, where the ports have none.
-use_mode shift
-set scan_sums [dict create]
-set scan_count 0
-foreach pin [all_registers -clock clk_scan -edge_triggered -clock_pins] {
-  if { [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] } {
-    continue
-  }
-  dict for {scene time} [rise_arrivals $pin clk_scan] {
-    if { [dict exists $scan_sums $scene] } {
-      set time [expr { [dict get $scan_sums $scene] + $time }]
-    }
-    dict set scan_sums $scene $time
-  }
-  incr scan_count
-}
-if { $scan_count == 0 || [dict size $scan_sums] == 0 } {
-  utl::error FLW 962 "eco: no clk_scan register arrival in shift mode"
-}
-set scan_means [dict map {scene total} $scan_sums { expr { $total / $scan_count } }]
-set scan_budget [tcl::mathfunc::min {*}[dict values $scan_means]]
-set_input_delay -add_delay -clock clk_scan -min $scan_budget [get_ports scan_in*]
-set_input_delay -add_delay -clock clk_scan -max 5000 [get_ports scan_in*]
-eco_note "mean clk_scan register arrival: $scan_means ps over $scan_count registers; scan_in budget [format %.1f $scan_budget] ps"
-use_mode func
+# The shift mode's input budget is set where the mode is read (shift_input_budget
+# in eco_timing.tcl), so that the reports before and after the repair see it too.
 set sram_masters {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L
   BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 foreach inst [$block getInsts] {

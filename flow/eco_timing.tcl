@@ -86,10 +86,41 @@ close $shift_output
 if { $kept == 0 } {
   utl::error FLW 961 "eco: no clock in $::env(HFE_SHIFT_SDC)"
 }
+# The shift mode is read without its port budgets (see above), so its hold
+# repair did not see the scan_in ports, and scan_in[0] into the first flop of
+# chain 0, on the clk_adc tree, missed hold by 9.2 ps (run 019). Sign-off
+# counts the shift mode's input budget from the mean clk_scan register
+# arrival, on every input that is not a clock (the shift constraints' tester
+# budget). Run 025 gave it to the scan_in ports alone, and sign-off then found
+# rst_cfg_n into the first stage of its reset synchronizer 8.2 to 12.2 ps
+# short of hold at SS to FF, a path that the repair had not seen.
+# The inputs get that budget here as a plain input delay, the smaller of the
+# two corners' means, so the slow corner sees its paths up to its own mean
+# minus this one too early, and the repair errs on the side of hold. The
+# func mode's budgets on these ports have reference pins, which the sign-off
+# SDC library keeps from being replaced, so the delays are added (-add_delay)
+# in the shift mode, where the ports have none.
+source $::env(FLOW_ROOT)/flow/clock_arrivals.tcl
+proc shift_input_budget {} {
+  use_mode shift
+  update_clock_arrivals
+  set means [register_means clk_scan]
+  set budget [tcl::mathfunc::min {*}[dict values $means]]
+  set inputs [all_inputs -no_clocks]
+  if { [llength $inputs] == 0 } {
+    utl::error FLW 964 "eco: no input to budget in shift mode"
+  }
+  set_input_delay -add_delay -clock clk_scan -min $budget $inputs
+  set_input_delay -add_delay -clock clk_scan -max 5000 $inputs
+  eco_note "mean clk_scan register arrival: $means ps; budget [format %.1f $budget] ps on [llength $inputs] inputs"
+  use_mode func
+}
+
 use_mode shift
 read_sdc $shift_sdc
 set_propagated_clock [all_clocks]
 use_mode func
+shift_input_budget
 
 # Report the worst paths of each scene
 proc eco_report { title } {
