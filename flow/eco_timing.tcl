@@ -22,10 +22,12 @@ foreach corner $::env(CORNERS) {
   define_scene func_$corner -mode func -liberty $::env([string toupper $corner]_LIB_FILES)
   lappend func_scenes func_$corner
 }
-set_mode shift
+# Shift gets a mode for each corner, because its input budget follows that
+# corner's mean clk_scan arrival (shift_input_budget below).
 set shift_scenes {}
 foreach corner $::env(CORNERS) {
-  define_scene shift_$corner -mode shift -liberty $::env([string toupper $corner]_LIB_FILES)
+  set_mode shift_$corner
+  define_scene shift_$corner -mode shift_$corner -liberty $::env([string toupper $corner]_LIB_FILES)
   lappend shift_scenes shift_$corner
 }
 proc use_mode { mode } {
@@ -94,31 +96,73 @@ if { $kept == 0 } {
 # budget). Run 025 gave it to the scan_in ports alone, and sign-off then found
 # rst_cfg_n into the first stage of its reset synchronizer 8.2 to 12.2 ps
 # short of hold at SS to FF, a path that the repair had not seen.
-# The inputs get that budget here as a plain input delay, the smaller of the
-# two corners' means, so the slow corner sees its paths up to its own mean
-# minus this one too early, and the repair errs on the side of hold. The
-# func mode's budgets on these ports have reference pins, which the sign-off
-# SDC library keeps from being replaced, so the delays are added (-add_delay)
-# in the shift mode, where the ports have none.
+# The inputs get that budget here as a plain input delay in each corner's own
+# mode. Sign-off counts it from the early arrival at the register nearest the
+# corner's mean (a reference pin), which at FF came 12.7 ps and at SS 24.3 ps
+# before the mean itself (run 025), so the budget is that register's early
+# arrival. One budget for both corners, the smaller mean, put every input path
+# at SS 131 ps early, and 145 inputs then read up to -128 ps of hold that
+# sign-off does not see. The func mode's budgets on these ports have reference
+# pins, which the sign-off SDC library keeps from being replaced, so the
+# delays are added (-add_delay) in the shift modes, where the ports have none.
 source $::env(FLOW_ROOT)/flow/clock_arrivals.tcl
+proc early_arrivals { pin clock } {
+  set times [dict create]
+  set paths [[lindex [$pin vertices] 0] path_iterator rise min]
+  while { [$paths has_next] } {
+    set path [$paths next]
+    if { [regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> scene name]
+         && $name eq $clock } {
+      dict lappend times $scene [expr { [$path arrival] - [[sta::find_clock $clock] time rise] }]
+    }
+  }
+  $paths finish
+  return [dict map {scene values} $times { expr { 1e12 * [tcl::mathfunc::min {*}$values] } }]
+}
+
 proc shift_input_budget {} {
   use_mode shift
   update_clock_arrivals
   set means [register_means clk_scan]
-  set budget [tcl::mathfunc::min {*}[dict values $means]]
-  set inputs [all_inputs -no_clocks]
-  if { [llength $inputs] == 0 } {
-    utl::error FLW 964 "eco: no input to budget in shift mode"
+  set nearest [dict create]
+  foreach pin [all_registers -clock clk_scan -edge_triggered -clock_pins] {
+    if { [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] } {
+      continue
+    }
+    set early [early_arrivals $pin clk_scan]
+    dict for {scene time} [rise_arrivals $pin clk_scan] {
+      if { ![dict exists $early $scene] || ![dict exists $means $scene] } {
+        continue
+      }
+      set offset [expr { abs($time - [dict get $means $scene]) }]
+      if { ![dict exists $nearest $scene] || $offset < [lindex [dict get $nearest $scene] 0] } {
+        dict set nearest $scene [list $offset [dict get $early $scene] [get_full_name $pin]]
+      }
+    }
   }
-  set_input_delay -add_delay -clock clk_scan -min $budget $inputs
-  set_input_delay -add_delay -clock clk_scan -max 5000 $inputs
-  eco_note "mean clk_scan register arrival: $means ps; budget [format %.1f $budget] ps on [llength $inputs] inputs"
+  foreach scene $::shift_scenes {
+    if { ![dict exists $nearest $scene] } {
+      utl::error FLW 965 "eco: no clk_scan register arrival in $scene"
+    }
+    lassign [dict get $nearest $scene] offset budget name
+    sta::set_cmd_scene [sta::find_scene $scene]
+    set inputs [all_inputs -no_clocks]
+    if { [llength $inputs] == 0 } {
+      utl::error FLW 964 "eco: no input to budget in $scene"
+    }
+    set_input_delay -add_delay -clock clk_scan -min $budget $inputs
+    set_input_delay -add_delay -clock clk_scan -max 5000 $inputs
+    eco_note [format "%s: budget %.1f ps on %d inputs, the early arrival at %s, %.1f ps from the mean %.1f ps" \
+      $scene $budget [llength $inputs] $name $offset [dict get $means $scene]]
+  }
   use_mode func
 }
 
-use_mode shift
-read_sdc $shift_sdc
-set_propagated_clock [all_clocks]
+foreach scene $shift_scenes {
+  sta::set_cmd_scene [sta::find_scene $scene]
+  read_sdc $shift_sdc
+  set_propagated_clock [all_clocks]
+}
 use_mode func
 shift_input_budget
 
