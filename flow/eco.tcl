@@ -54,7 +54,10 @@ eco_note "incremental global route opened"
 # ahead of the mean clk_core register arrival at both corners. The clock
 # tree stage tuned the buffers at the slow corner on estimated wires, and the
 # routed design spread the pins from 32 ps early to 6 ps late at SS and to
-# 11 ps late at FF (run 011).
+# 11 ps late at FF (run 011). The sizing aims 5 ps inside that window, and
+# then as near 15 ps as the sizes allow, because the ECO's routing moved
+# sram_clock_buffer_5's pin 2.1 ps later at FF than this estimate and left it
+# 0.9 ps late (run 025).
 source $::env(FLOW_ROOT)/flow/clock_arrivals.tcl
 # bring the arrivals up to date, as the path iterator does not
 sta::worst_slack_cmd max
@@ -104,7 +107,7 @@ foreach inst [$block getInsts] {
         }
         set offset [expr { $time - [dict get $flop_means $scene] }]
         lappend offsets [format %.1f $offset]
-        set miss [expr { $miss + max(0.0, $offset) + max(0.0, -30.0 - $offset) }]
+        set miss [expr { $miss + max(0.0, $offset + 5.0) + max(0.0, -25.0 - $offset) }]
         set centre [expr { $centre + abs($offset + 15.0) }]
       }
     }
