@@ -80,8 +80,15 @@ eco_note "mean clk_core register arrival: $flop_means ps over $flop_count regist
 
 # The shift mode's input budget is set where the mode is read (shift_input_budget
 # in eco_timing.tcl), so that the reports before and after the repair see it too.
-set sram_masters {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L
-  BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+# The SLVT sizes are tried as well, because with LVT alone two of the pins stayed
+# 1.2 and 2.4 ps from the late edge of that window at FF, while at SS they had
+# 10 ps to spare (run 026).
+set sram_masters {}
+foreach flavour {L SL} {
+  foreach size {BUFx24 BUFx16f BUFx12f BUFx12 BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f} {
+    lappend sram_masters ${size}_ASAP7_75t_$flavour
+  }
+}
 foreach inst [$block getInsts] {
   if { ![string match sram_clock_buffer_* [$inst getName]] } {
     continue
