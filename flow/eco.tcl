@@ -142,14 +142,17 @@ repair_timing -hold -hold_margin $::env(HFE_ECO_HOLD_MARGIN) -setup_margin 0 \
 eco_note "hold repair done"
 
 # The hold repair can leave a few endpoints (RSZ-0064). Each data pin of a
-# register that still misses hold in any scene gets a buffer of its own ahead
-# of it, and the design is timed again, for at most four rounds. Output ports
-# are left to the repair.
+# register that still has less than 5 ps of hold slack in any scene gets a
+# buffer of its own ahead of it, and the design is timed again, for at most
+# four rounds. Output ports are left to the repair. The 5 ps cover the change
+# from this estimate to the routed block: with a target of 0, the overflow
+# synchronizer's path came out of these rounds at +0.6 ps at FF (run 026).
 set mend_cell BUFx2_ASAP7_75t_R
+set mend_margin 5.0
 for { set round 1 } { $round <= 4 } { incr round } {
   # a new search frees the path ends of the last one, so read them all first
   set found [dict create]
-  foreach end [find_timing_paths -path_delay min -scenes $all_scenes -slack_max 0 \
+  foreach end [find_timing_paths -path_delay min -scenes $all_scenes -slack_max $mend_margin \
                  -group_path_count 1000 -endpoint_path_count 1] {
     set pin [$end pin]
     set name [get_full_name $pin]
