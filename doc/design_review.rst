@@ -163,7 +163,7 @@ The specification written from the plan changed the architecture in places (a tw
      - The bench does not prove the rewritten units equal. A full-scale input whose samples follow the decimator's tap signs sums to 95,888,516 before the shift and wraps a 27-bit tree, and no bench run drives it.
      - serious
      - The decimator's sum stays at 28 bits down to bit 0. Each rewritten module is proved equal to its 1.0 module at its ports, cycle for cycle.
-     - the module simulation of the decimator against 1.0 with that pattern in both polarities (``make equiv``), which stands in because the decimator's equivalence run (``make equiv-proof``) does not finish; a copy with a 27-bit sum fails it
+     - the decimator's equivalence proof against 1.0 (``tests/equiv/halfband.sh``, in CI), and its module simulation with that pattern in both polarities (``make equiv``); a copy with a 27-bit sum fails the simulation
    * - A2
      - Narrowing the canceller's tap registers breaks the locked-tone case, where the blind update drives the tap magnitude towards 1.
      - serious

@@ -220,7 +220,7 @@ The decimator, the canceller and the detector were rewritten for area in release
      - Sequential equivalence run
      - Module simulation against 1.0
    * - hfe_halfband
-     - not finished: a miter with k-induction did not decide its first step in 30 minutes, for four attempts
+     - proved: both modules cut at their flops, with registers paired by name and the second stage paired by its sum modulo 2**28 (1.0's products and centre term against 1.1's carry-save pair), then 73 combinational checks by ``&cec`` of yosys-abc, one compressor level at a time, in 83 s (run 026). A miter with k-induction had not decided its first step in 30 minutes, for four attempts
      - pass, 34,319 cycles: the full-scale pattern that follows the tap signs in both polarities on I and Q and on both output samples, constant full scale, a sweep across the saturation bounds, 30,000 random cycles with reset and valid toggled
    * - hfe_image_canceller
      - not finished: eqy proved 159 of 165 partitions at CANCEL_TAPS = 1, and the four sums and the lag-0 correlation stayed open
@@ -229,7 +229,9 @@ The decimator, the canceller and the detector were rewritten for area in release
      - not finished: eqy proved 57 partitions (the valid chain, the average, the exponent and reciprocal, and every stage from the sums on), and the 7 arithmetic partitions stayed open
      - pass, 1,117,724 cycles: every input word of both polarizations, full-scale words, a decay of the average followed by full-scale bursts onto the output bounds, 40,000 random cycles with valid and reset toggled
 
-All three modules therefore rest on simulation for their arithmetic. ``make equiv`` runs the three simulations, and CI runs them together with a copy of each module that carries one planted error (a changed constant or an inverted row bit), which must fail. ``make equiv-proof`` runs the equivalence runs, each partition bounded in time; a partition that does not finish fails the run, so the target fails today.
+The decimator is therefore proved equal to its 1.0 module, while the canceller and the detector rest on simulation for their arithmetic. The decimator's proof holds from any state in which the paired registers agree and the second-stage sums match, such as the state after reset or after one cycle of common history, not from an arbitrary power-up state. A further attempt on the other two with the same cut and ``&cec`` proved the detector's ``square_q`` (16 s) and ``fourth_q`` (588 s) stages, and left ``square_i``, ``fourth_i`` and the cross sum undecided at 900 s each. The canceller's carry-save sum of 19 rows against a plain sum was undecided after 600 s, and its trees, written in functions, have no named levels at which to split the check.
+
+``make equiv`` runs the three simulations. CI runs them and the decimator's proof, together with a copy of each module that carries one planted error (a changed constant or an inverted row bit), which must fail: the decimator's copy fails both its simulation and 8 of its 73 checks. ``make equiv-proof`` runs the three equivalence runs, each check or partition bounded in time. A check that does not finish fails the run, so the target fails on the canceller and the detector.
 
 With the loop locked on a tone, the blind update brings the canceller taps to about 0.93 of full scale and no further, because the rounding of the output leaves a dead zone. The simulation therefore loads taps near sqrt(2) into both modules to reach the saturation bounds.
 

@@ -54,9 +54,10 @@ step function signoff_partial "$out/function" --only lock,design,bench,coverage,
 step xcheck bash scripts/reset_xcheck.sh
 step xcheck_fault expect_failure bash scripts/reset_xcheck.sh --fault
 
-# rewritten units against release 1.0 in module simulation, and their failure on a planted error
-step equiv_halfband bash tests/equiv/halfband.sh --sim-only
-step equiv_halfband_fault expect_failure bash tests/equiv/halfband.sh --sim-only --fault
+# rewritten units against release 1.0, and their failure on a planted error
+# The half-band decimator has a finished proof as well as its simulation.
+step equiv_halfband bash tests/equiv/halfband.sh
+step equiv_halfband_fault expect_failure bash tests/equiv/halfband.sh --fault
 step equiv_canceller bash tests/equiv/image_canceller_sim.sh
 step equiv_canceller_fault expect_failure bash tests/equiv/image_canceller_sim.sh --fault --taps 1
 step equiv_detector bash tests/equiv/freq_detector.sh --sim-only
