@@ -173,7 +173,7 @@ The specification written from the plan changed the architecture in places (a tw
      - The resized outline leaves an edge far from a feed column.
      - minor
      - The bump array is centred on the new die, and the floorplan stops if a core edge lies more than 25 um from a feed row or column.
-     - static IR on the floorplan's grid (``scripts/measure.sh ir_floorplan``, run 024), sign-off's ir check
+     - static IR on the floorplan's grid (``scripts/measure.sh ir_floorplan``, run 024: 1.14% VDD, 1.69% VSS), sign-off's ir check on the routed block (run 026: 1.06% VDD, 1.34% VSS)
    * - A4
      - The detector's complex squares are two squarers and a third for 2ab, not two.
      - minor

@@ -213,13 +213,13 @@ Repair of the routed design (ECO)
 
 The stock flow repairs one mode, on estimated wires. ``flow/eco.tcl`` reads the router's database (``5_3_fillcell.odb``) and times it in both of sign-off's modes at once, func and shift, each at the slow and fast corners, on wires extracted from the routed layout with the platform's extraction rules. OpenSTA holds each mode's constraints apart (``read_sdc -mode``). Shift is read as one mode for each corner, because its port budgets differ between the corners. It is read without the budgets of its SDC, because those have reference pins, and reading them stopped OpenSTA in a trial (ORD-2018). The stage sets them itself as plain input delays (see below). The stage then does the following.
 
-#. It opens an incremental global route and sizes each SRAM clock buffer from BUFx4f to BUFx24, for an SRAM clock pin 0 to 30 ps ahead of the mean clk_core register arrival at both corners, since the clock tree stage tuned them on estimated wires.
-#. It repairs slew and capacitance with 10% margin, setup in func mode with 10 ps, and hold in every scene with 15 ps. The hold repair is the only one that sees shift mode, since the flow's other repairs time func mode alone. Sign-off counts the shift budget of every input that is not a clock from the early clk_scan arrival at the register nearest the corner's mean arrival. The stage finds that register at each corner and sets its early arrival as the inputs' hold budget in that corner's shift mode (166.1 ps at FF and 286.5 ps at SS in run 026, where sign-off's reference pins gave 166.6 and 286.4). Run 020 budgeted only the scan_in ports, at the smaller of the two corners' means, and sign-off then found rst_cfg_n 8.2 to 12.2 ps short of hold at SS to FF (run 025). The hold repair can leave a few endpoints (RSZ-0064), so each register data pin that still misses hold in any scene then gets a BUFx2 ahead of it, for at most four rounds; a pin with less than 30 ps of setup to spare is left and named in the log.
+#. It opens an incremental global route and sizes each SRAM clock buffer from BUFx4f to BUFx24, in LVT or SLVT, for an SRAM clock pin 0 to 30 ps ahead of the mean clk_core register arrival at both corners, since the clock tree stage tuned them on estimated wires. It aims 5 ps inside that window, because the stage's own routing moved one pin 2.1 ps later at FF (run 025). Two of the eight reach it only with SLVT buffers (run 026).
+#. It repairs slew and capacitance with 10% margin, setup in func mode with 10 ps, and hold in every scene with 15 ps. The hold repair is the only one that sees shift mode, since the flow's other repairs time func mode alone. Sign-off counts the shift budget of every input that is not a clock from the early clk_scan arrival at the register nearest the corner's mean arrival. The stage finds that register at each corner and sets its early arrival as the inputs' hold budget in that corner's shift mode (166.1 ps at FF and 286.5 ps at SS in run 026, where sign-off's reference pins gave 166.6 and 286.4). Run 020 budgeted only the scan_in ports, at the smaller of the two corners' means, and sign-off then found rst_cfg_n 8.2 to 12.2 ps short of hold at SS to FF (run 025). The hold repair can leave a few endpoints (RSZ-0064), so each register data pin that still has less than 5 ps of hold slack in any scene then gets a BUFx2 ahead of it, for at most four rounds. A pin with less than 30 ps of setup to spare is left and named in the log. With 0 ps as the target, the overflow synchronizer came out of these rounds at +0.6 ps at FF, too close to the change that routing brings (run 026).
 #. It legalizes the new and resized cells with every other cell locked, takes the wires off each net whose pins changed or moved, closes the incremental global route and writes ``5_4_eco_grt.odb``.
 
 The detailed route of the changes runs in a session of its own (``flow/eco_route.tcl``), because the router's memory on top of the repair session's timing data outgrew the machine (run 017). It reads the guides from the database, takes the wires off every signal net and routes them all again from the guides, places the fillers again, connects the supplies and writes ``5_4_eco.odb``. Routing only the touched nets needs the repair's session, since a router in a session of its own routed every net from its guide on top of the kept wires and ended its first pass with 2.7 million violations (run 019). A third session (``flow/eco_check.tcl``) extracts the result and reports the slack of each scene in ``logs/.../5_6_eco_check.log``. The router's database stays in place, so the stage can run again from it.
 
-The stage's routing therefore costs about as much as the route stage's (49 minutes at 8 threads in run 019).
+The stage's routing therefore costs about as much as the route stage's (49 minutes at 8 threads in run 019, 78 minutes in run 026).
 
 With ``HFE_ECO_ROUTE=touched`` in the environment, ``flow/eco_route.tcl`` keeps the wires of the untouched nets, takes their guides off and routes only the nets without wires, and ``HFE_ECO_EXTRA_NETS`` names a file of further nets to route again. On run 022's repaired database that router visited the whole die in its first pass and was killed at 36 GB with 99 nets to route (run 023), so the stage routes every net by default.
 

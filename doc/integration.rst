@@ -1,9 +1,7 @@
 Integration notes
 =================
 
-These notes describe release 1.0 (commit 9e9d2d9), whose views are the signed-off hand-off. Release 1.1 recovers area in the decimators, the detector and the cancellers with the same ports, function and latency, and is not yet signed off. Its outline is 219.456 x 137.430 um (30,160 um2). The M7 bands keep their pitch and their offset from the die's west edge (the first band from x = 1.024 to 2.016 um), and the die holds 72 of them. The assumed bump array is centred on the die, VDD and VSS each on a 50 um grid offset by 25 um from each other, which gives 42 feed points for VDD and 24 for VSS (run 024). The pin positions, insertion delays, power and the views of 1.1 replace the figures below when it is released.
-
-``hfe`` reaches the modem top as a hard macro with a die of 243.648 x 152.550 um (run 022), its signal pins on M4 and M5 and its supply pins on M9. You place it, bring it its clocks, resets and supplies, route over it only in its M7 bands, and time it with its Liberty models. The ports and registers are described in the interface document, and the SDC of both modes with every exception in the Timing constraints chapter. The figures come from run 022, the closing run, whose whole sign-off run passed, unless a table names another run.
+``hfe`` reaches the modem top as a hard macro with a die of 219.456 x 137.430 um (release 1.1, run 026), its signal pins on M4 and M5 and its supply pins on M9. You place it, bring it its clocks, resets and supplies, route over it only in its M7 bands, and time it with its Liberty models. The ports and registers are described in the interface document, and the SDC of both modes with every exception in the Timing constraints chapter. The figures come from run 026, the closing run of release 1.1, unless a table names another run. Release 1.1 has the ports, function and latency of release 1.0 on a smaller outline, so a top built for 1.0 (commit 9e9d2d9, die 243.648 x 152.550 um) must place the block, its pins, bands and feed points again.
 
 Clocks
 ------
@@ -29,7 +27,7 @@ In functional operation scan_mode and scan_en must be held at 0, and clk_scan is
      - 100 MHz
      - the tester's clock, used in scan shift only
 
-The block times paths between clk_cfg and clk_core as synchronous, without an exception, and about 150 half-rate bits cross between the two trees. Inside the block the two trees are balanced, their mean register arrivals 5.9 ps apart at SS (run 022). An offset between the rising edges at the two pins adds directly to that skew.
+The block times paths between clk_cfg and clk_core as synchronous, without an exception, and about 150 half-rate bits cross between the two trees. Inside the block the two trees are balanced, their mean register arrivals 17.9 ps apart at SS. An offset between the rising edges at the two pins adds directly to that skew.
 
 The ADC bus is source synchronous. Its budget counts from the clk_adc pin, so clk_adc must reach its pin with the delay of the data at theirs, inside the window that the port budgets give. Do not balance clk_adc to the top's tree. It has no fixed phase to any other clock, and the block crosses it into clk_core only through its FIFO.
 
@@ -43,17 +41,17 @@ The budgets of the baseband and AXI ports count from the mean clock arrival at t
      - Skew at SS (ps)
      - Run
    * - clk_core
-     - 278.0, greatest 298.3 (estimate)
-     - 38.6 (estimate)
-     - 022
+     - 262.1, greatest 280.0 (estimate)
+     - 45.5 (estimate)
+     - 026
    * - clk_adc
-     - 193.1
-     - 8.3
-     - 022
+     - 192.1
+     - 9.7
+     - 026
    * - clk_cfg
-     - 283.9, within 5.9 of clk_core
-     - 52.9
-     - 022
+     - 280.0, within 17.9 of clk_core
+     - 13.8
+     - 026
 
 These arrivals were measured from the port with the SDC's BUFx4 driving cell on it and midway between the early and late derates, as the port budgets count. The models are written without the driving cell, so their clock tree arcs are smaller by that driver's delay.
 
@@ -130,7 +128,44 @@ The ADC data must not change earlier than 60 ps after the clk_adc edge at the pi
 Placement and routing
 ---------------------
 
-The signal pins are on M4 on the west and east edges and on M5 on the north and south edges. The ADC pins are on the west edge, the baseband pins on the east, the host and scan pins on the north, and the clocks and resets in the middle of the south edge. The LEF abstract gives each pin, and the Floorplan chapter (Pins) gives the stretch of each group. The block's own wires use M1 to M7, and M8 and M9 carry its power grid, so your wires cross the block only on M7, in its reserved bands.
+The signal pins are on M4 on the west and east edges and on M5 on the north and south edges. The ADC pins are on the west edge, the baseband pins on the east, the host and scan pins on the north, and the clocks and resets in the middle of the south edge. The LEF abstract gives each pin. The stretch of each group in the routed block is given below, in um from the die's south-west corner, with the pin centres on the die edge (run 026).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge, layer
+     - Stretch (um)
+   * - adc_x_data[31:0]
+     - west, M4
+     - y = 68.748 to 73.644
+   * - adc_y_data[31:0]
+     - west, M4
+     - y = 45.324 to 60.108
+   * - bb_x_data[39:0]
+     - east, M4
+     - y = 96.972 to 135.180
+   * - bb_valid
+     - east, M4
+     - y = 70.668
+   * - bb_y_data[39:0]
+     - east, M4
+     - y = 2.220 to 56.076
+   * - s_axi_* (98 pins)
+     - north, M5
+     - x = 98.796 to 108.876
+   * - scan_in[7:0], scan_out[7:0]
+     - north, M5
+     - x = 23.916 to 87.756
+   * - scan_mode, scan_en
+     - north, M5
+     - x = 76.140 and 86.796
+   * - clk_core, clk_scan, clk_cfg, clk_adc
+     - south, M5
+     - x = 98.892, 98.988, 99.276 and 99.372
+   * - rst_core_n, rst_cfg_n, rst_adc_n
+     - south, M5
+     - x = 98.796, 99.084 and 99.180 The block's own wires use M1 to M7, and M8 and M9 carry its power grid, so your wires cross the block only on M7, in its reserved bands.
 
 One third of the M7 tracks over the block is reserved for the top's buses. Counting the M7 tracks from the west edge of the die, each group of 48 tracks has its middle 16 reserved, and the bands run the full height of the die.
 
@@ -152,9 +187,9 @@ One third of the M7 tracks over the block is reserved for the top's buses. Count
    * - First band (offset)
      - x = 1.024 to 2.016 um from the die's west edge
    * - Bands in the die
-     - 79 (run 022)
+     - 72
    * - M7 obstructions of the abstract
-     - 51, none in a band (run 022)
+     - 57, none in a band (run 026)
 
 Inside the block a band is a routing obstruction on M7 only, and no wire, power shape or via of the block enters it. The block uses the tracks next to a band at the layer's minimum spacing, so your wires must stay on the reserved tracks. The abstract obstructs M7 only where the block uses it and leaves the bands open.
 
@@ -163,7 +198,7 @@ Power
 
 The supply pins VDD and VSS are the block's M9 straps. They are 2 um wide and run north-south in VDD and VSS pairs 1.072 um apart, one pair every 6.144 um, and the top feeds them from its bumps.
 
-Until the top fixes the block's position, the block's IR analysis assumes bumps on a 50 um grid for each rail, counted from the block's origin, VDD at (25 + 50i, 25 + 50j) um and VSS at (50 + 50i, 50 + 50j) um. Each bump feeds the M9 straps of its net under a 16 um pad, which gives 42 feed points for VDD and 36 for VSS (the VDD bump at (25, 25) um feeds M9 at x = 18.448, 24.592 and 30.736 um). They are listed as ``sources.VDD`` and ``sources.VSS`` in the ``[power]`` section of ``signoff/hfe.toml``, and ``scripts/feed_points.py --print`` prints them from the floorplan. Nearly all of the drop lies in M8 and M9 between the bumps (run 012), so if your bumps land elsewhere, the block's analysis must be run again with your points.
+Until the top fixes the block's position, the block's IR analysis assumes bumps on a 50 um grid for each rail, centred on the die, VDD at (9.728 + 50i, 18.715 + 50j) um and VSS at (34.728 + 50i, 43.715 + 50j) um from the block's origin, five VDD columns by three rows and four VSS columns by two rows. Each bump feeds the M9 straps of its net under a 16 um pad, which gives 42 feed points for VDD and 24 for VSS (the VDD bump at (9.728, 18.715) um feeds M9 at x = 6.16, 12.304 and 18.448 um), and every core edge lies within 16.6 um of a feed row or column. They are listed as ``sources.VDD`` and ``sources.VSS`` in the ``[power]`` section of ``signoff/hfe.toml``, and ``scripts/feed_points.py --print`` prints them from the floorplan. Nearly all of the drop lies in M8 and M9 between the bumps (run 012), so if your bumps land elsewhere, the block's analysis must be run again with your points.
 
 The limit of 3% static drop per rail is the block's share of the supply budget. The drop in the top's own grid comes on top of it, because the drops of the levels add.
 
@@ -174,14 +209,14 @@ The limit of 3% static drop per rail is the block's share of the supply budget. 
      - Value
      - Run
    * - Static drop, VDD
-     - 1.03% (7.2 mV), 34% of the block's share (estimate)
-     - 022
+     - 1.06% (7.4 mV), 35% of the block's share (estimate)
+     - 026
    * - Static drop, VSS
-     - 1.64% (11.5 mV), 55% of the block's share (estimate)
-     - 022
+     - 1.34% (9.4 mV), 45% of the block's share (estimate)
+     - 026
    * - Power, workload at TT
-     - 80.9 mW (estimate)
-     - 022
+     - 69.7 mW (estimate)
+     - 026
 
 Hand-off views
 --------------
@@ -230,7 +265,7 @@ Sign-off of the top takes one Liberty a corner for a hardened block, so you name
    gds = "views/hfe/hfe.gds"
    lib = { SS = "views/hfe/hfe_func_SS.lib", TT = "views/hfe/hfe_func_TT.lib", FF = "views/hfe/hfe_func_FF.lib" }
 
-The shift models serve your own timing of scan shift. The top's levels check also needs the block's own sign-off run to pass, which run 022 did. For a flat run of your own, read ``hfe.v`` and ``hfe.spef`` with ``read_spef -path`` and the instance name. The exceptions of ``hfe_func.sdc`` name the block's registers from its own top, so they must be given the instance's path in front.
+The shift models serve your own timing of scan shift. The top's levels check also needs the block's own sign-off run to pass, which run 026 did. For a flat run of your own, read ``hfe.v`` and ``hfe.spef`` with ``read_spef -path`` and the instance name. The exceptions of ``hfe_func.sdc`` name the block's registers from its own top, so they must be given the instance's path in front.
 
 Checking the models
 ~~~~~~~~~~~~~~~~~~~
@@ -286,17 +321,17 @@ scan_mode selects clk_scan at the multiplexer of every clock tree and holds the 
    * - Chains
      - 8, from scan_in[k] to scan_out[k]
    * - Chain length
-     - 970 or 971 flops (run 022)
+     - 838 or 839 flops (run 026)
    * - Lockup latches
-     - 6 DLLx1 (run 022), each where a chain passes from one clock tree to another, clocked by the tree it leaves
+     - 6 DLLx1 (run 026), each where a chain passes from one clock tree to another, clocked by the tree it leaves
    * - Shift clock
      - clk_scan, 100 MHz (10 ns) at most
    * - Shift hold
-     - met: +35.7 ps at SS, +16.2 ps at TT and +3.6 ps at FF (run 022), the worst on the reset port rst_cfg_n into its synchronizer
+     - met: +34.3 ps at SS, +18.7 ps at TT and +10.5 ps at FF (run 026), the worst at FF on the ADC FIFO's overflow toggle into its synchronizer on clk_cfg
 
 Every flop inverts, because SDFH has only a QN output, so a bit leaves its chain inverted once for each flop that it passed. The order of each chain is written to ``reports/.../scan_chains.txt``. Only shift is timed, and shift.sdc holds scan_en at 1, so capture cycles (scan_mode at 1, scan_en at 0) are constrained by neither SDC.
 
-Hold in shift mode missed on the ADC FIFO's crossings into clk_core flops in earlier runs, because in shift clk_scan reached the clk_adc tree about 100 ps before the clk_core tree (run 014). The clock tree stage now delays clk_scan into the clk_adc tree and leaves the functional clk_adc path as it was, and the ECO stage repairs the rest in shift mode, the scan_in ports included, with a hold budget at or below sign-off's (runs 020 and 022). The first flop of chain 0, ``u_adc_fifo.u_read_gray_sync.first_stage[0]``, sits on the clk_adc tree about 32 ps after the clk_core register mean that the scan_in budget counts from, and its path from scan_in[0] carries hold buffers for it; keep scan_in within its budget. A shift through every chain of the routed netlist passed in simulation (run 022).
+Hold in shift mode missed on the ADC FIFO's crossings into clk_core flops in earlier runs, because in shift clk_scan reached the clk_adc tree about 100 ps before the clk_core tree (run 014). The clock tree stage now delays clk_scan into the clk_adc tree and leaves the functional clk_adc path as it was. The ECO stage repairs the rest in shift mode with every input's hold budget set as sign-off sets it, from the early clk_scan arrival at the register nearest each corner's mean (run 026), so its repair covers the paths from scan_in and the reset ports. Keep the inputs within their shift budget. A shift through every chain of the routed netlist passed in simulation (run 026).
 
 Estimates
 ---------
@@ -310,8 +345,8 @@ fakeram7_256x32 and fakeram_256x64 have only a typical Liberty view (0.7 V, 25 C
      - Value
      - Run
    * - SRAM clock pins against the mean register arrival
-     - 18.3 to 13.9 ps early at SS, 17.7 to 9.8 ps early at TT, 18.0 to 7.5 ps early at FF
-     - 022
+     - 18.7 to 12.0 ps early at SS, 19.2 to 9.7 ps early at TT, 20.0 to 4.7 ps early at FF
+     - 026
    * - Memory power in the IR analysis
      - 1.2 mW for each table bank, 2.0 mW for each snapshot bank
      - assumed in ``signoff/hfe.limits.toml``

@@ -23,10 +23,12 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 017-eco-routing-trial,2026-12-22,7a93e4f,eco,2.8,0,-45.0,,,,,repair on run 014's database as run 013; detailed routing stopped at 20% of its first pass at 34 GB
 018-rebuild-clock-fixes,2026-12-22,414459a,signoff,9.6,0,-24.7,0,0,14795.9,113413,die 245.376 x 153.090 um (outline not held): SIGNOFF FAIL on stale rtl and setup rows and the die goal; shift hold -24.7 ps on 9 endpoints; 37 slew misses on data nets; rtl names match
 019-closing-run,2026-12-22,f947faa,signoff,11.2,0,-9.2,0,0,14802.5,113692,fixed outline and ECO in the path to the GDS: SIGNOFF FAIL on slack only (one shift hold endpoint from scan_in[0]); electrical and goals pass
-020-scan-in-budget-trial,2026-12-22,93a9571,eco,11.3,0,9.5,,,,,repair on run 019's database with the scan_in hold budget in shift mode, through legalization only: 7 BUFx2 on five scan_in paths; shift hold +9.5 / +15.3 ps SS / FF in the ECO's timing
+020-scan-in-budget-trial,2026-12-22,93a9571,eco,11.3,0,9.5,,,,,"repair on run 019's database with the scan_in hold budget in shift mode, through legalization only: 7 BUFx2 on five scan_in paths; shift hold +9.5 / +15.3 ps SS / FF in the ECO's timing"
 021-sram-clock-corners,2026-12-22,d8598b6,cts,,,,,,,,clock tree stage with SRAM buffers tuned at both corners; stopped after its report: the snapshot banks 10 to 20 ps later at FF than at SS against the registers (wire from the leaf into the SRAM pin); bank 2 6.9 ps early slow and 12.9 late fast
 022-closing-run,2026-12-23,e0673f1,signoff,11.2,0,3.6,0,0,14803.1,113702,rebuild with SRAM clock buffers at their pins tuned at both corners and the scan_in budget in the ECO: SIGNOFF PASS (28 passed); pending empty; every project check passes
-022-release,2026-12-23,9e9d2d9,release,11.2,0,3.6,0,0,14803.1,113702,release run on run 022's database: SIGNOFF PASS (29 passed, record check included); views rewritten at the release commit
+022-release,2026-12-23,9e9d2d9,release,11.2,0,3.6,0,0,14803.1,113702,"release run on run 022's database: SIGNOFF PASS (29 passed, record check included); views rewritten at the release commit"
 023-eco-touched-trial,2026-12-23,7d6f673,eco,,,,,,,,ECO routing of the 99 touched nets only on run 022's repaired database at 8 threads: router killed for lack of memory at 36 GB before 30% of its first pass; the full reroute is kept
 024-release-1.1-synthesis,2026-12-23,eb2d4be,global_place,0.0,0,,,,10521.1,78427,first synthesis of the 1.1 RTL (78427 cells against 109887) and its outline 219.456 x 137.430 um; halves fences kept at global placement (chains 4 to 7% less wire and 40 ps more on their worst paths); floorplan IR 1.14% VDD and 1.69% VSS
-025-release-1.1-route,2026-12-23,e10e5d7,eco,16.6,0,1.1,0,0,10948.8,81006,routed with 0 violations and no overflow; ECO repair before its routing: setup +16.6 SS, hold func +42.3/+15.1, shift +1.1/+15.1 ps SS/FF; ECO routing, final and sign-off not finished at this record
+025-release-1.1-route,2026-12-23,e10e5d7,eco,16.6,0,1.1,0,0,10948.8,81006,"routed with 0 violations and no overflow; ECO repair before its routing: setup +16.6 SS, hold func +42.3/+15.1, shift +1.1/+15.1 ps SS/FF; ECO routing, final and sign-off not finished at this record"
+026-release-1.1-closing-run,2026-12-23,5183032,signoff,16.5,0,10.5,0,0,10953.3,81053,"ECO with every input's shift budget per corner as sign-off sets it, SRAM clock buffers 5 ps inside their window with SLVT sizes, hold mended to 5 ps: SIGNOFF PASS (28 passed); pending empty; every project check passes"
+026-release,2026-12-23,47241ec,release,16.5,0,10.5,0,0,10953.3,81053,release run of release 1.1 on run 026's database; views rewritten at the release commit
