@@ -8,7 +8,7 @@ sanderling-hfe is the receive front end of a coherent optical modem. It captures
 
 Release 1.1, at commit 47241ec, is the signed-off release. It recovers area in the half-band decimators, the frequency detector and the image cancellers without changing the function or the latency, on a die of 219.456 x 137.430 um in place of 243.648 x 152.550 um. Release 1.0, at commit 9e9d2d9, was signed off before it and stays as it was (see [Release 1.0](#release-10)).
 
-The closing run (run 026, `make signoff` from the routed database of run 025 with the ECO stage of commit 5183032) ended SIGNOFF PASS with signoff/pending empty, and every project check run beside it on the same database passed: the clock report at SS, TT and FF, TT hold in both modes, hold buffers, Vt mix, utilization, the abstract, scan shift through all 8 chains and the four-state reset check. The stages up to the router's database came from run 025 (flow inputs of commit e10e5d7), which built every stage from synthesis of the 1.1 RTL onwards; the ECO and final stages ran again in run 026, as their inputs had changed. Release 1.1 has not been rebuilt from an empty build folder in one `make signoff`. The release run, `signoff run signoff/hfe.toml --release` at commit 47241ec on run 026's database, ended SIGNOFF PASS with nothing open, and the hand-off views were written from that database at the same commit.
+The closing run (run 026, `make signoff` from the routed database of run 025 with the ECO stage of commit 5183032) ended SIGNOFF PASS with signoff/pending empty, and every project check run beside it on the same database passed: the clock report at SS, TT and FF, TT hold in both modes, hold buffers, Vt mix, utilization, the abstract, scan shift through all 8 chains and the four-state reset check. The stages up to the router's database came from run 025 (flow inputs of commit e10e5d7), which built every stage from synthesis of the 1.1 RTL onwards; the ECO and final stages ran again in run 026, as their inputs had changed. Run 027 then rebuilt release 1.1 from an empty build folder in one `make signoff` (commit 53bc0af, whose flow inputs are those of 47241ec): SIGNOFF PASS with 28 checks, every project check passing, runs/signoff.csv unchanged, and a final database equal bit for bit to run 026's (SHA-256 a3bc7d86...). It took 4 h 22 min to the final database and 46 min more for sign-off, the views and the project checks. The release run, `signoff run signoff/hfe.toml --release` at commit 47241ec on run 026's database, ended SIGNOFF PASS with nothing open, and the hand-off views were written from that database at the same commit.
 
 What run 026 changed against run 025: the ECO stage gives every input that is not a clock its shift-mode hold budget, for each corner at the early clk_scan arrival of the register nearest the corner's mean, as sign-off's reference pin gives it. Run 025 had budgeted only the scan_in ports, and sign-off found rst_cfg_n 8.2 to 12.2 ps short of hold at SS to FF. The stage also sizes the SRAM clock buffers 5 ps inside their window, with SLVT sizes allowed, and mends hold to 5 ps of slack rather than 0.
 
@@ -57,7 +57,7 @@ Release 1.1 is commit 47241ec. Its release run, `signoff run signoff/hfe.toml --
 
     SIGNOFF PASS hfe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Its record check passed (17 items) against runs/signoff.csv, which the closing run's `make signoff` wrote. What was run for the release: `make signoff` (the ECO, final stage, views, the sign-off run with --record and every project check) on top of run 025's stages, then the release run, then `make views` at the release commit so that the manifest names it with a clean checkout (`build/views/MANIFEST`: commit 47241ec, no changes; six models match the flat block within 1% of the period). What was not run: the DRC deck on the 246 windows that sign-off does not draw, the kit's LVS through the flow's `make lvs` (it fails as installed; sign-off's own LVS check passed), a timing run of the block inside a modem top, and one `make signoff` from an empty build folder at the release commit, which takes about four and a half hours here (the stages up to routing are those of run 025, whose inputs the release commit leaves unchanged). `make ci`, through `.ci/run` with an empty HOME in a fresh clone, passed at the release commit: 15 passed, 0 failed, the decimator's proof among them. The commits after 47241ec change only the README, the documents and the records.
+Its record check passed (17 items) against runs/signoff.csv, which the closing run's `make signoff` wrote. What was run for the release: `make signoff` (the ECO, final stage, views, the sign-off run with --record and every project check) on top of run 025's stages, then the release run, then `make views` at the release commit so that the manifest names it with a clean checkout (`build/views/MANIFEST`: commit 47241ec, no changes; six models match the flat block within 1% of the period). What was not run: the DRC deck on the 246 windows that sign-off does not draw, the kit's LVS through the flow's `make lvs` (it fails as installed; sign-off's own LVS check passed) and a timing run of the block inside a modem top. One `make signoff` from an empty build folder then ran in run 027 and gave the same database file as run 026, which the release run had judged; the release run itself was not repeated. `make ci`, through `.ci/run` with an empty HOME in a fresh clone, passed at the release commit: 15 passed, 0 failed, the decimator's proof among them. The commits after 47241ec change only the README, the documents and the records.
 
 ### Release 1.0
 
@@ -67,7 +67,7 @@ Release 1.0 is commit 9e9d2d9, signed off on run 022 (`make signoff` at commit e
 
 | Exit criterion | State | Evidence |
 |---|---|---|
-| Sign-off passes at every corner in both modes | met: SIGNOFF PASS, 28 checks, slack at SS, TT and FF in func and shift | run 026, `build/signoff/hfe.txt` of `make signoff`; excerpt in runs/026-release-1.1-closing-run.rst; release run at commit 47241ec (`build/signoff/release/report.json`) |
+| Sign-off passes at every corner in both modes | met: SIGNOFF PASS, 28 checks, slack at SS, TT and FF in func and shift | run 026, `build/signoff/hfe.txt` of `make signoff`; excerpt in runs/026-release-1.1-closing-run.rst; release run at commit 47241ec (`build/signoff/release/report.json`); the same database rebuilt from an empty build folder in run 027 (runs/027-release-1.1-clean-rebuild.rst) |
 | A TT hold report on the routed design shows no violation | met: func +26.3 ps, shift +18.7 ps, no violation | run 026, `scripts/hold_tt.sh` (`build/own_checks/hold_tt.log`) |
 | Cells added for hold repair under 8% of area | met: 4,473 cells, 456.1 um2, 4.16% of standard-cell area | run 026, `scripts/measure.sh hold_buffers` (`build/own_checks/hold_buffers.log`) |
 | Frequency-loop latency within 22 cycles, lock held under a stepped IF offset | met: 21 cycles, lock held | bench run stepped_if, sign-off's bench check of run 026 |
@@ -76,7 +76,6 @@ Release 1.0 is commit 9e9d2d9, signed off on run 022 (`make signoff` at commit e
 ## Open items
 
 - The DRC deck ran on 62 of the die's 308 windows, as sign-off draws them.
-- Release 1.1 was signed off on a build whose stages up to routing ran in run 025 and whose ECO and final stages ran in run 026; one `make signoff` from an empty build folder at the release commit has not been run.
 - The equivalence runs of the image canceller and the frequency detector against their 1.0 modules do not finish: the canceller's four sums and lag-0 correlation, and the detector's `square_i`, `fourth_i` and cross-sum stages stay undecided. Their arithmetic rests on module simulations against 1.0. The decimator's proof holds from any state in which the paired registers agree, such as the state after reset, not from an arbitrary power-up state.
 - Four mutants survive in the rewritten arithmetic (canceller twice, detector, decimator), and the locked bench cannot gain a test for them (verification chapter).
 - SLVT cells are 24.75% of the cells, 0.25 points under the limit of 25%, so a later repair has about 200 SLVT cells to spend.
