@@ -50,7 +50,8 @@
       "+test=fifo_fault +adc_phase=0.55",
       "+test=reset_adc +adc_phase=0.93",
       "+test=reset_core",
-      "+test=reset_cfg +adc_phase=0.64"
+      "+test=reset_cfg +adc_phase=0.64",
+      "+test=directed +adc_phase=0.29"
     ]
   },
   "spec": "doc/plan.rst",

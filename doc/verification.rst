@@ -23,10 +23,16 @@ In the stream runs the loop and the canceller adapt, so each output depends on e
 
 The loop latency is measured on a latency stream: a tone at the NCO frequency, the loop on with KP 0 and KI 31, and a phase step of 1 rad at the ADC input. t1 is the first cycle in which sample 0 of either polarization changes, because the detector takes sample o[2t] only, and t2 is the first cycle in which the port differs from the expected outputs of the same stream with the loop off. The bench prints t2 - t1 - 2 as loop_latency_cycles and requires the model's stage count, 21. The tone is near full scale and the step is large, so that the first changed sample already moves the detector, and ``tests/gen_cases.py`` checks this on the model before it writes the stream.
 
+Three streams aim at arithmetic that ordinary traffic seldom reaches. In the full-scale stream NCO_FREQ is 0, so every lane mixes onto I and all 23 samples of a decimator window can be chosen. The stream begins with the windows that follow the tap signs at positive and at negative full scale, and continues with 200 words, each drawn until sample 1 of the decimator lies less than 256 above a rounding step with y equal to 2 modulo 4. CANCEL_STEP is 0, so the taps stay at 0 and the canceller's rounding passes an error of up to 256 in the decimator sum to the port.
+
+In the tap-digit stream NCO_FREQ is 0x40000000 and CANCEL_STEP is 1. Lane 2 then reaches only sample 0 of the decimator, lane 0 only sample 1, and lanes 1 and 3 (a constant Q) both. A constant word in lanes 1 to 3 walks the taps of each canceller from 0 to (-570, 4455), so that the radix-4 digits of both parts take every value. With one tap, sample 1 never feeds the update, so the value in lane 0 is chosen for the taps that the model holds when it arrives. It puts the real sum of sample 1 (even words) or its imaginary sum (odd words) as near a rounding step of the output as the 256 values allow, where an error in a low product row changes the output.
+
+The weak-signal stream is at -8 dB with a 6 MHz offset and the loop on. The power average falls from its reset value of 2**29 to 2**19, so the detector normalizes with leading-one positions below 21 as well. ``tests/gen_cases.py`` checks on the model that the loop locks and that the average falls below 2**21.
+
 Vectors
 -------
 
-``python3 tests/gen_cases.py`` writes every file in ``tests/cases`` in about 5 seconds, with the CANCEL_TAPS of ``rtl/hfe.sv`` and the register values recommended in the model chapter. Each file starts with a comment line that names the script, and the directory holds about 1.3 MB.
+``python3 tests/gen_cases.py`` writes every file in ``tests/cases`` in about 5 seconds, with the CANCEL_TAPS of ``rtl/hfe.sv`` and the register values recommended in the model chapter. Each file starts with a comment line that names the script, and the directory holds about 1.7 MB.
 
 .. list-table::
    :header-rows: 1
@@ -47,6 +53,12 @@ Vectors
      - 7,000 words at +3 dB, offset stepping from -6 to +16 MHz at word 2,500, 5,000 expected outputs
    * - ``latency0_*``, ``latency1_*``
      - a tone at the NCO frequency (amplitude 120 and 115 codes) with a phase step of 1 rad at word 60, and the expected outputs with the loop on and off
+   * - ``weak_signal_*``
+     - 8,000 words at -8 dB with a 6 MHz offset, 7,600 expected outputs
+   * - ``full_scale_*``
+     - 244 words for NCO_FREQ 0 and CANCEL_STEP 0, with the full-scale windows and the 200 words whose decimator sums lie just above a rounding step, and an expected output for every word
+   * - ``tap_digits_*``
+     - 1,224 words for NCO_FREQ 0x40000000 and CANCEL_STEP 1, with the tap walk and the chosen sample-1 values, and an expected output for every word
 
 A stream has a words file, an expected file with ``{c, bb_y_data, bb_x_data}`` for each word, and a settings file with one value per line:
 
@@ -96,6 +108,8 @@ Runs
      - A core reset in mid-traffic with a TABLE_DATA read in the first clk_cfg cycle after it, a table read caught by a core reset (either served, or SLVERR with TABLE_ADDR unchanged), and core resets after an odd and an even number of table accesses, each followed by a readback around the last address and of entry 0 and by a check that no capture started.
    * - ``+test=reset_cfg +adc_phase=0.64``
      - A cfg reset in mid-traffic with the AXI port quiet during the reset, a read of NCO_FREQ in the first clk_cfg cycle after it (0), the reset values, bb_valid low until RUN is set again, and cfg resets after an odd and an even number of table accesses with a readback and a finished capture that keeps FULL.
+   * - ``+test=directed +adc_phase=0.29``
+     - The full-scale and tap-digit streams with every output against the model, then the weak-signal stream with every output and FREQ_CORR against the model and lock at the end.
 
 Running the bench
 -----------------
@@ -174,8 +188,12 @@ The results below are from sign-off's bench check on the RTL of this checkout, w
      - pass
      - 2,572
      - 4
+   * - ``test=directed,adc_phase=0.29``
+     - pass
+     - 9,130
+     - 14
 
-The eleven runs take about 9 seconds of RTL simulation together.
+The twelve runs take about 17 seconds of RTL simulation together, of which the directed run takes 2 seconds and the snapshot run the most (about 6 seconds).
 
 .. list-table:: Figures
    :header-rows: 1
@@ -190,23 +208,30 @@ The eleven runs take about 9 seconds of RTL simulation together.
      - 21 (the model's stage count)
      - ``+test=stepped_if +level=low`` and ``+level=high``
 
-Sign-off's coverage check reaches 99.5% of the RTL's lines (855 of 859) and 98.8% of its branches (250 of 253) over these runs with the 1.1 RTL. The lines not reached are the saturation of the detector output, which no run drives, and the scan select of the clock multiplexer. The mutant check catches 26 of 30 mutants over all modules (the bar is 85%, and 2 more were proved equivalent) and 20 of 20 in control logic. A mutant that holds bit 1 of the AXI write address at 0 is seen only through the unaligned addresses of the axi run, which must answer SLVERR and change no register. Every run also passes on the synthesized netlist from three random starts and from all ones.
+Sign-off's coverage check reaches 99.8% of the RTL's lines (857 of 859) and 99.2% of its branches (251 of 253) over these runs with the 1.1 RTL. The directed run drives the detector output onto its positive bound. The lines not reached are those of its negative bound, and the other branch not reached is the scan select of the clock multiplexer. The mutant check catches 30 of 30 mutants over all modules (the bar is 85%, and 2 more were proved equivalent) and 20 of 20 in control logic. A mutant that holds bit 1 of the AXI write address at 0 is seen only through the unaligned addresses of the axi run, which must answer SLVERR and change no register. Every run also passes on the synthesized netlist from three random starts and from all ones.
 
-The four mutants that survive lie in the rewritten arithmetic. The bench and its expected words are locked, so none of them can get a better test in this release:
+Four mutants in the rewritten arithmetic survive the other eleven runs and are caught only by the directed run:
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Where
+     - First failing output
    * - 3
      - ``rtl/hfe_image_canceller.sv`` line 60, the inversion of a digit row stuck at 1, in the imaginary product rows of sample 1
+     - tap-digit stream, word 293
    * - 17
      - ``rtl/hfe_freq_detector.sv`` line 332, bit 4 of the leading-one position of the power average stuck at 0
+     - weak-signal stream, word 5,880, once the average has fallen below 2**21
    * - 21
      - ``rtl/hfe_halfband.sv`` line 94, one input bit of a 3:2 counter of the X decimator stuck at 0
+     - full-scale stream, word 40
    * - 31
      - ``rtl/hfe_image_canceller.sv`` line 60, the previous digit's sign term of a row stuck at 0, in the real product rows of sample 1
+     - tap-digit stream, word 118
+
+Mutant 3 changes the imaginary sum by 16 and is seen at 9 outputs of the tap-digit stream, each of which needs a sum within 16 of a rounding step. The same four changes were also made by hand in a copy of the RTL, and the directed run fails at the same words.
 
 Release 1.1 against release 1.0
 -------------------------------

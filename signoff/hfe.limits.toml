@@ -87,7 +87,7 @@ min = 4.0
 figure = "bench_loop_latency_cycles"
 max = 22
 
-# outline fixed at RTL freeze: 243.648 x 152.550 um die, 1.6:1, 52% starting utilization
+# outline fixed at the RTL freeze of release 1.1: 219.456 x 137.430 um die, 1.6:1, 52% starting utilization
 [[goal]]
 figure = "die_area_um2"
-max = 37169
+max = 30160

@@ -158,6 +158,7 @@ module hfe_tb;
 
   // keep the run settings
   string test;
+  string cases;
   string level;
   real   period_ns;
   real   adc_phase;
@@ -868,7 +869,7 @@ module hfe_tb;
 
   // Vector files are loaded over all-ones words, which tests/gen_cases.py never writes last.
   task automatic missing_vectors(input string name);
-    fail($sformatf("tests/cases/%s is missing or short; run tests/gen_cases.py", name));
+    fail($sformatf("%s/%s is missing or short; run tests/gen_cases.py", cases, name));
   endtask
 
   // load the vectors of a stream
@@ -879,17 +880,17 @@ module hfe_tb;
       stream_open[index] = '1;
     end
     foreach (stream_config[index]) stream_config[index] = '1;
-    $readmemh({"tests/cases/", name, "_config.hex"}, stream_config);
+    $readmemh({cases, "/", name, "_config.hex"}, stream_config);
     if (stream_config[FIELD_LATENCY] === '1 || stream_config[FIELD_WORDS] > STREAM_WORDS ||
         stream_config[FIELD_COMPARE] > stream_config[FIELD_WORDS]) begin
       missing_vectors({name, "_config.hex"});
     end
-    $readmemh({"tests/cases/", name, "_words.hex"}, stream_words);
+    $readmemh({cases, "/", name, "_words.hex"}, stream_words);
     if (stream_words[stream_config[FIELD_WORDS] - 1] === '1) missing_vectors({name, "_words.hex"});
-    $readmemh({"tests/cases/", name, "_expected.hex"}, stream_expected);
+    $readmemh({cases, "/", name, "_expected.hex"}, stream_expected);
     if (stream_expected[stream_config[FIELD_COMPARE] - 1] === '1) missing_vectors({name, "_expected.hex"});
     if (stream_config[FIELD_LATENCY] != 0) begin
-      $readmemh({"tests/cases/", name, "_open.hex"}, stream_open);
+      $readmemh({cases, "/", name, "_open.hex"}, stream_open);
       if (stream_open[stream_config[FIELD_COMPARE] - 1] === '1) missing_vectors({name, "_open.hex"});
     end
   endtask
@@ -1082,6 +1083,29 @@ module hfe_tb;
     report_lock(value);
     if (long_reset) long_adc_reset();
     measure_latency(latency_name);
+    expect_no_fault();
+  endtask
+
+  // run a stream that has no lock to reach
+  task automatic run_plain_stream(input string name);
+    int start;
+    start = compared;
+    start_stream(name);
+    wait_stream_done(stream_config[FIELD_WORDS] + 2000);
+    note($sformatf("stream %s done: %0d outputs compared", name, compared - start));
+  endtask
+
+  // run the directed streams and the weak signal
+  task automatic run_directed();
+    logic [31:0] value;
+    power_on(256);
+    start_stateless();
+    learn_restart();
+    run_plain_stream("full_scale");
+    run_plain_stream("tap_digits");
+    start_stream("weak_signal");
+    follow_stream(500, value);
+    report_lock(value);
     expect_no_fault();
   endtask
 
@@ -1850,6 +1874,7 @@ module hfe_tb;
     if (!$value$plusargs("level=%s", level)) level = "low";
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.941;
     if (!$value$plusargs("adc_phase=%f", adc_phase)) adc_phase = 0.37;
+    if (!$value$plusargs("cases=%s", cases)) cases = "tests/cases";
     core_high_ns = $floor(period_ns * 500.0) / 1000.0;
     core_low_ns = period_ns - core_high_ns;
     adc_high_ns = core_high_ns;
@@ -1864,11 +1889,11 @@ module hfe_tb;
     end
     foreach (phased_words[index]) phased_words[index] = '1;
     foreach (phased_expected[index]) phased_expected[index] = '1;
-    $readmemh("tests/cases/table.hex", standard_table);
-    $readmemh("tests/cases/stateless_words.hex", stateless_words);
-    $readmemh("tests/cases/stateless_expected.hex", stateless_expected);
-    $readmemh("tests/cases/phased_words.hex", phased_words);
-    $readmemh("tests/cases/phased_expected.hex", phased_expected);
+    $readmemh({cases, "/table.hex"}, standard_table);
+    $readmemh({cases, "/stateless_words.hex"}, stateless_words);
+    $readmemh({cases, "/stateless_expected.hex"}, stateless_expected);
+    $readmemh({cases, "/phased_words.hex"}, phased_words);
+    $readmemh({cases, "/phased_expected.hex"}, phased_expected);
     if (standard_table[255] === '1) missing_vectors("table.hex");
     if (stateless_words[STATELESS_WORDS - 1] === '1) missing_vectors("stateless_words.hex");
     if (stateless_expected[STATELESS_WORDS - 1] === '1) missing_vectors("stateless_expected.hex");
@@ -1900,6 +1925,7 @@ module hfe_tb;
       "reset_adc": run_reset_adc();
       "reset_core": run_reset_core();
       "reset_cfg": run_reset_cfg();
+      "directed": run_directed();
       default: fail($sformatf("unknown test %s", test));
     endcase
 

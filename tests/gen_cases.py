@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import random
 import sys
 from multiprocessing import Pool
 
@@ -31,6 +32,17 @@ CONTROL_LOOP = 2
 
 FIRST = model.STREAM_FILL - 1
 
+FULL_SCALE_PROBES = 200
+FULL_SCALE_SEED = 34
+TAP_WALK_WORDS = 1200
+TAP_WALK_LANE = 100
+TAP_WALK_DC = 88
+TAP_STEP = 1
+WEAK_EXPONENT = 21
+
+# count the cycles from a word's lane 0 to the sample-1 product of the canceller
+PROBE_DELAY = 9
+
 
 def loop_gain(kp, ki):
     return (ki << 8) | kp
@@ -52,12 +64,22 @@ def port_word(x, y):
     return (int(y) << 40) | int(x)
 
 
-def run_stream(config, words, count=None):
-    """Deliver words from cycle LEAD_IN on and return the port for each word."""
-    count = len(words) if count is None else count
+def stream_cycles(words):
     lead = model.LEAD_IN
     stream = [0] * lead + [int(w) for w in words] + [0] * 12
     valid = [False] * lead + [True] * len(words) + [False] * 12
+    return stream, valid
+
+
+def run_stream(config, words, count=None, power=None):
+    """Deliver words from cycle LEAD_IN on and return the port for each word.
+
+    With a list as power, the leading-one position of the power average at
+    each compared word is appended to it.
+    """
+    count = len(words) if count is None else count
+    lead = model.LEAD_IN
+    stream, valid = stream_cycles(words)
     trace = model.HfeModel(config).run(stream, valid)
     outputs = []
     for j in range(count):
@@ -65,6 +87,8 @@ def run_stream(config, words, count=None):
         if j >= FIRST and not trace["bb_valid"][cycle]:
             raise RuntimeError(f"model output of word {j} is not valid")
         outputs.append((port_word(trace["bb_x"][cycle], trace["bb_y"][cycle]), int(trace["c"][cycle])))
+        if power is not None and j >= FIRST:
+            power.append(int(trace["A"][cycle]).bit_length() - 1)
     return outputs
 
 
@@ -81,15 +105,19 @@ def cyclic_expected(arguments):
 
 
 def stream_case(arguments):
-    name, stimulus, compare, config, target_hz, event_word = arguments
+    name, stimulus, compare, config, target_hz, event_word, exponent_below = arguments
     words = hfe_signal.generate(stimulus)
-    outputs = run_stream(config, words, compare)
+    exponents = []
+    outputs = run_stream(config, words, compare, exponents)
     c = np.array([value for _, value in outputs[FIRST:]], dtype=float)
     settled_hz = c[-500:].mean() / 2.0**32 * hfe_signal.SAMPLE_RATE_HZ
     print(f"{name}: {len(words)} words, {compare} compared, final correction "
-          f"{settled_hz / 1e6:.2f} MHz for an offset of {target_hz / 1e6:.2f} MHz", flush=True)
+          f"{settled_hz / 1e6:.2f} MHz for an offset of {target_hz / 1e6:.2f} MHz, "
+          f"power average down to 2**{min(exponents)}", flush=True)
     if abs(settled_hz - target_hz) > TOLERANCE_HZ:
         raise RuntimeError(f"{name}: the model does not lock")
+    if exponent_below is not None and min(exponents) >= exponent_below:
+        raise RuntimeError(f"{name}: the power average stays at 2**{exponent_below} or above")
     settings = [len(words), compare, config.nco_freq, loop_gain(config.kp, config.ki), config.step,
                 CONTROL_RUN | (CONTROL_LOOP if config.loop_enable else 0),
                 hfe_signal.offset_word(target_hz), hfe_signal.offset_word(TOLERANCE_HZ), event_word, 0]
@@ -116,6 +144,112 @@ def latency_case(arguments):
     return words, closed_outputs, open_outputs, settings
 
 
+def lane_word(lanes):
+    """Pack four signed samples into both polarizations of a word."""
+    half = 0
+    for k, sample in enumerate(lanes):
+        half |= (int(sample) & 0xFF) << (8 * k)
+    return (half << 32) | half
+
+
+def full_scale_words():
+    """Decimator windows at full scale and just above a rounding step.
+
+    NCO_FREQ is 0, so every lane mixes onto I and all 23 samples of a window
+    are free. A sum less than 256 above its rounding step, with y = 2 modulo
+    4, lets an error of up to 256 in the sum reach the port through the
+    canceller's rounding while the taps stay at 0.
+    """
+    rng = random.Random(FULL_SCALE_SEED)
+    cosine, sine = model.fold(model.standard_table()[0], 0)
+    mixed = {x: model.mix(x, cosine, sine)[0] for x in range(-128, 128)}
+    samples = [0] * 40
+
+    # follow the tap signs at full scale, then at negative full scale
+    for sign in (1, -1):
+        while (len(samples) + len(model.HALFBAND)) % 4:
+            samples.append(0)
+        samples += [(127 if sign * tap > 0 else -128) if tap else 0 for tap in model.HALFBAND]
+        samples += [0] * 24
+
+    # draw each probe word until sample 1 lies just above a rounding step
+    draws = 0
+    for _ in range(FULL_SCALE_PROBES):
+        while True:
+            draws += 1
+            trial = samples + [rng.randint(-128, 127) for _ in range(4)]
+            window = [mixed[trial[-1 - age]] for age in range(len(model.HALFBAND))]
+            total = sum(tap * sample for tap, sample in zip(model.HALFBAND, window)) + (1 << 14)
+            y = total >> 15
+            if total % (1 << 15) < 256 and y % 4 == 2 and -2048 <= y <= 2047:
+                samples = trial
+                break
+    samples += [0] * 40
+    print(f"full_scale: {FULL_SCALE_PROBES} probe words from {draws} draws", flush=True)
+    return [lane_word(samples[index:index + 4]) for index in range(0, len(samples), 4)]
+
+
+def rounding_margin(value):
+    remainder = (value + (1 << 16)) % (1 << 17)
+    return min(remainder, (1 << 17) - remainder)
+
+
+def clock_inputs(config, words):
+    """Clock the model and return sample 1 of X and its taps before every edge."""
+    state = model.HfeModel(config)
+    inputs = []
+    for word, valid in zip(*stream_cycles(words)):
+        inputs.append((state.decimator[3][0][1], [(gr >> 12, gi >> 12) for gr, gi in state.G_k[0]]))
+        state.clock(word, valid)
+    return inputs
+
+
+def tap_digit_words(config):
+    """Canceller taps walking through their radix-4 digits, probed on sample 1.
+
+    With NCO_FREQ 0x40000000 lane 2 reaches only sample 0 and lane 0 only
+    sample 1, which a single tap never feeds back. A constant word walks the
+    taps, and the probe in lane 0 is chosen for the taps that the model holds
+    when it arrives.
+    """
+    cosine, sine = model.fold(model.standard_table()[0], 0)
+    centre = [(0, 0)] * (len(model.HALFBAND) // 2)
+    sample1 = {x: model.halfband(centre + [(model.mix(x, cosine, sine)[0], 0)] + centre, len(model.HALFBAND) - 1)[0]
+               for x in range(-128, 128)}
+    quiet = [0] * 12
+    walk = [lane_word([0, -TAP_WALK_DC, TAP_WALK_LANE, TAP_WALK_DC])] * TAP_WALK_WORDS
+    words = quiet + walk + quiet
+    inputs = clock_inputs(config, words)
+
+    # put the real sum (even words) or the imaginary sum (odd words) nearest a rounding step
+    planned = {}
+    for index in range(len(quiet), len(quiet) + TAP_WALK_WORDS):
+        (_, y_q), taps = inputs[model.LEAD_IN + index + PROBE_DELAY]
+        part = index % 2
+        best = min(range(-128, 128),
+                   key=lambda x: (rounding_margin(model.cancel((sample1[x], y_q), [(sample1[x], y_q)], taps)[part]), x))
+        words[index] = lane_word([best, -TAP_WALK_DC, TAP_WALK_LANE, TAP_WALK_DC])
+        planned[index] = ((sample1[best], y_q), taps)
+
+    # check that every probe meets its planned taps
+    final = clock_inputs(config, words)
+    for index, expected in planned.items():
+        if final[model.LEAD_IN + index + PROBE_DELAY] != expected:
+            raise RuntimeError(f"tap_digits: the probe of word {index} does not meet its planned taps")
+    print(f"tap_digits: {TAP_WALK_WORDS} walk words, X taps from {final[0][1]} to {final[-1][1]}", flush=True)
+    return words
+
+
+def directed_case(arguments):
+    name, config = arguments
+    words = full_scale_words() if name == "full_scale" else tap_digit_words(config)
+    compare = len(words)
+    outputs = run_stream(config, words, compare)
+    settings = [len(words), compare, config.nco_freq, loop_gain(config.kp, config.ki), config.step,
+                CONTROL_RUN, 0, 0, 0, 0]
+    return name, words, outputs, settings
+
+
 def write_stream(name, words, outputs, settings):
     write_hex(f"{name}_words.hex", words, 16)
     write_hex(f"{name}_expected.hex", [(c & 0xFFFFFFFF) << 80 | port for port, c in outputs], 28)
@@ -137,13 +271,19 @@ def main():
                                ki=RECOMMENDED["ki"], step=RECOMMENDED["step"], cancel_taps=taps)
     streams = [
         ("workload", hfe_signal.Stimulus(words=8400, if_offset_hz=12e6, if_ramp_hz_per_word=400.0, seed=21),
-         8000, recommended, 12e6 + 400.0 * 8000, 0),
+         8000, recommended, 12e6 + 400.0 * 8000, 0, None),
         ("stepped_if_low", hfe_signal.Stimulus(words=14000, level_db=-3.0, if_offset_hz=8e6,
                                                if_steps=[(3000, -20e6)], seed=22),
-         6000, recommended, -12e6, 3000),
+         6000, recommended, -12e6, 3000, None),
         ("stepped_if_high", hfe_signal.Stimulus(words=7000, level_db=3.0, if_offset_hz=-6e6,
                                                 if_steps=[(2500, 22e6)], seed=23),
-         5000, recommended, 16e6, 2500),
+         5000, recommended, 16e6, 2500, None),
+        ("weak_signal", hfe_signal.Stimulus(words=8000, level_db=-8.0, if_offset_hz=6e6, seed=24),
+         7600, recommended, 6e6, 0, WEAK_EXPONENT),
+    ]
+    directed = [
+        ("full_scale", model.Config(nco_freq=0, cancel_taps=taps)),
+        ("tap_digits", model.Config(nco_freq=1 << 30, step=TAP_STEP, cancel_taps=taps)),
     ]
 
     with Pool(max(1, min(4, arguments.jobs))) as pool:
@@ -162,13 +302,14 @@ def main():
 
         # run the streams with the loop and the canceller on
         pending_streams = pool.map_async(stream_case, streams)
+        pending_directed = pool.map_async(directed_case, directed)
         pending_latency = [pool.apply_async(latency_case, ((amplitude, taps),)) for amplitude in (120.0, 115.0)]
 
         write_hex("stateless_words.hex", words, 16)
         write_hex("stateless_expected.hex", pending_stateless.get(), 20)
         write_hex("phased_words.hex", phased_words, 16)
         write_hex("phased_expected.hex", [v for block in pending_phased.get() for v in block], 20)
-        for name, stream_words, outputs, settings in pending_streams.get():
+        for name, stream_words, outputs, settings in pending_streams.get() + pending_directed.get():
             write_stream(name, stream_words, outputs, settings)
         for index, pending in enumerate(pending_latency):
             latency_words, closed_outputs, open_outputs, settings = pending.get()
