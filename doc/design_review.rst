@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the requirements and the plan, each working concrete cases through it: ordinary operation, limits and mode changes, and the budgets. A second reading of the plan and the requirements added the cases marked R2, and the reading of the plan's area recovery for release 1.1 added the cases marked A. Each row gives the failing case, its severity, the fix now in the specification, and the bench run, check or flow run that covers it. Bench runs are named as in the verification chapter.
+The plan was reviewed before design work by readers who had only the requirements and the plan, each working concrete cases through it: ordinary operation, limits and mode changes, and the budgets. A second reading of the plan and the requirements added the cases marked R2, the reading of the plan's area recovery for release 1.1 added the cases marked A, and the reading of its functional ECO for release 1.2 added the cases marked E. Each row gives the failing case, its severity, the fix now in the specification, and the bench run, check or flow run that covers it. Bench runs are named as in the verification chapter.
 
 .. list-table::
    :header-rows: 1
@@ -179,3 +179,28 @@ The specification written from the plan changed the architecture in places (a tw
      - minor
      - The size derivation counts the squarers and products that each square needs. The detector forms 2ab as a direct product, because the third squarer needs an adder ahead of its tree and takes the a**2 and b**2 bits a second time.
      - the size derivation against the first synthesis by unit
+   * - E1
+     - The ECO copies the cone of one changed register, but rsp_error changes too, because the two new offsets join the mapped set. Every access of the new registers would then answer SLVERR, and equivalence would fail.
+     - serious
+     - The ECO script compares the 1.1 and patched netlists register by register and copies the cone of every register whose next state changed. It finds rsp_error and all 32 bits of rsp_rdata, and proves the other registers equal.
+     - bench runs of the patched copy on the ECO's final netlist (sign-off's gatesim of the ECO configuration), and its equiv and rtl checks
+   * - E2
+     - A tap read while clk_core logic is in reset would be answered OKAY with the reset value.
+     - serious
+     - A tap read is refused with SLVERR and read data 0 while the core is not ready, as TABLE_DATA is.
+     - bench runs that read both registers during a reset of clk_core alone and in the first clk_cfg cycle after it
+   * - E3
+     - The tap is sampled one core edge later than FREQ_CORR, and a bench that reads only frozen or saturated taps never sees it.
+     - minor
+     - The interface gives the sampling edge, and the model's tap accessor gives the tap at that edge.
+     - the bench run that reads both registers while the taps adapt, against the model's tap at the stated edge
+   * - E4
+     - The Y tap nets run up to 245 um, and a cell goal taken from the synthesized cone leaves out their buffers.
+     - minor
+     - The ECO's goals come from a trial placement of the cones with their buffers, before any routing run.
+     - the goals of the ECO configuration, and the timing of the tap paths in its sign-off run
+   * - E5
+     - A routing session from the final DEF would not see the reserved M7 bands, because the final stage writes its DEF without obstructions.
+     - minor
+     - The ECO writes its DEF from the edited database, which keeps the bands as obstructions, and its final step stops if they are missing.
+     - the band check of the floorplan script on the ECO's final database

@@ -225,6 +225,20 @@ With ``HFE_ECO_ROUTE=touched`` in the environment, ``flow/eco_route.tcl`` keeps 
 
 The final stage reads the ECO's result: it copies ``5_4_eco.odb`` over ``5_route.odb`` before the stock finishing steps, and its stamp follows the ECO stage's, so the GDS, the views and the sign-off run all read the repaired database. The router's own result stays in ``5_3_fillcell.odb``, which the ECO stage reads, so the ECO can run again without a new route.
 
+Functional ECO of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds the two tap registers of the specification as an ECO on release 1.1's final database, whose RTL and flow scripts stay as they are. ``make tap_eco`` runs it after the final stage, and ``make signoff`` runs it beside release 1.1's sign-off. The stage works as follows.
+
+#. ``make eco-copy`` lays the tracked files out again under ``build/eco/project`` and applies ``eco/rtl.patch`` and ``eco/bench.patch``. It stops if a patch does not apply. ``flow/eco_design.py`` writes ``build/eco/design.json``, which names the copy's files by their paths from the root, because sign-off reads a design's files from there, and points the bench at the copy's cases (``+cases``).
+#. The copy's own make synthesizes the patched RTL with the frozen synthesis script.
+#. ``flow/eco_cones.py`` compares the 1.1 netlist with the patched one register by register. Synthesis renames and restructures the units whose RTL did not change as well, so a structural comparison marks most registers. The script therefore simulates both netlists over biased random register states, proves the remaining registers equal with ``yosys-abc cec``, and replays each counterexample to find every register that it shows. It finds the 32 bits of ``u_regs.rsp_rdata`` and ``u_regs.rsp_error`` and proves the other 7,275 registers equal. It writes their fan-in cones without buffers and inverter pairs, and with LVT in place of SLVT, to ``tap_eco_cones.json``.
+#. ``flow/tap_eco.tcl`` times release 1.1's database as ``flow/eco.tcl`` does, copies the cones into it with registers matched by name, moves each changed register onto its new cone and removes the old gates that drive nothing, back through their inputs. The new cells start at the centre of their pins, and an inverter on a distant register's output at that register, so that the long tap nets follow it. They are legalized with every start cell locked. The start cells and nets are then held (dont_touch), the new nets get placement estimates while every other net keeps its extracted wires, and the stage repairs slew and capacitance, setup and hold in LVT and RVT only. Each changed register whose hold slack stays under 15 ps gets a buffer of its own. It writes the added and removed cells, the nets to route and ``5_9_tap_eco_place.def``, which keeps the reserved M7 bands as obstructions.
+#. ``flow/tap_eco_route.py`` reads that DEF in a session of its own and turns the wires of every net that is not to be routed into special wires of a special net, with the router's patches read from the DEF, so that the router keeps them and routes around them. Nets whose M1 or M2 wires pass over a new cell are routed again as well. It routes globally and in detail, stops on any violation, and splices the new wiring into the edited DEF.
+#. ``flow/tap_eco_final.tcl`` reads the spliced DEF, checks placement, routing and the M7 bands, and writes ``6_1_fill.odb`` of the variant ``eco``. The stock final stage then writes ``6_final.odb``, the SPEF and the GDS in ``build/flow/results/asap7/hfe/eco``.
+
+The ECO's goals in ``signoff/hfe_eco.toml`` come from the stage's trial placement, before any routing run (run 028).
+
 Reports
 -------
 

@@ -152,8 +152,25 @@ Registers are 32 bits wide at word addresses. Fields not listed read as 0 and ig
      - RO
      -
      - returns the held bits 63:32 and increments SNAP_ADDR, wrapping from 1023 to 0
+   * - 0x040
+     - CANCEL_TAP_X
+     - RO
+     - 0
+     - release 1.2: tap 0 of the X canceller, real part in bits 31:16 and imaginary part in bits 15:0
+   * - 0x044
+     - CANCEL_TAP_Y
+     - RO
+     - 0
+     - release 1.2: tap 0 of the Y canceller, as CANCEL_TAP_X
 
 Bits 31:0 of a snapshot word are adc_x_data and bits 63:32 adc_y_data of one clk_adc cycle, as the FIFO delivers them. Words are stored in order of arrival, starting at word 0.
+
+Canceller taps
+~~~~~~~~~~~~~~
+
+CANCEL_TAP_X and CANCEL_TAP_Y exist from release 1.2 on. In release 1.1 both offsets are unused and answer SLVERR. Each gives tap 0 of its polarization as the canceller multiplies by it: two signed 16-bit parts, which are bits 27:12 of the tap's accumulators. At CANCEL_TAPS of 2 or 3 the registers still give tap 0. The taps reset to 0 with clk_core logic, and while CANCEL_STEP is 0 they hold their values.
+
+No register holds a copy of the tap. The canceller's tap flops feed the read multiplexer, and the tap is sampled at the clk_cfg edge that loads the read data, which is the edge at the end of the first clk_cfg cycle after H (see Timing of host accesses) and the same edge for all 32 bits. FREQ_CORR is read from a copy that clk_cfg logic takes at the clk_cfg edge before, so a read of FREQ_CORR shows the loop one clk_cfg cycle (two core cycles) older than a tap read in the same position. While the canceller adapts, a tap update can fall between the two.
 
 Timing of host accesses
 -----------------------
@@ -199,12 +216,14 @@ Responses
      - OKAY, and the bit stays set
    * - an address that no register uses
      - SLVERR, read data 0, no effect
-   * - a write to ID, FREQ_CORR, SNAP_DATA_LO or SNAP_DATA_HI
+   * - a write to ID, FREQ_CORR, SNAP_DATA_LO, SNAP_DATA_HI, CANCEL_TAP_X or CANCEL_TAP_Y
      - OKAY, ignored
    * - TABLE_DATA with an empty lane mask
      - SLVERR, no access, TABLE_ADDR unchanged
    * - TABLE_DATA, a SNAP_CONTROL write or a SNAP_DATA_LO read while clk_core logic is in reset
      - SLVERR, no effect
+   * - a read of CANCEL_TAP_X or CANCEL_TAP_Y while clk_core logic is in reset
+     - SLVERR, read data 0
    * - SNAP_DATA_LO while a capture runs
      - SLVERR, read data 0, SNAP_ADDR unchanged
    * - TABLE_DATA, a SNAP_CONTROL write or a SNAP_DATA_LO read that is waiting for the core when clk_core logic enters reset
@@ -241,6 +260,10 @@ Meeting requests
      - accepted as soon as the ready outputs rise (see Resets), and served with the registers at their reset values
    * - an access while clk_core logic is in reset
      - plain registers are served. Accesses that need clk_core logic end with SLVERR as above
+   * - a tap read while the canceller adapts
+     - the read returns the tap at the clk_cfg edge that loads the read data. Both parts come from that one edge
+   * - a tap read in the first clk_cfg cycle after rst_core_n's reset ends
+     - SLVERR and read data 0 while STATUS.CORE_RESET is still set, otherwise OKAY with the reset value 0
    * - an access in the first cycle after rst_core_n's reset ends
      - served normally. A request that the core cannot take yet waits until it can
    * - rst_adc_n while the datapath runs

@@ -536,6 +536,15 @@ RTL freeze
 
 The RTL is frozen from the commit that declares it in the README. The release 1.1 RTL was frozen at commit 39a3c0b, once the locked bench and coverage passed on it and its four surviving mutants were listed in the verification chapter. Its coverage over the testbench runs is 99.5% of lines and 98.8% of branches, and CI holds it at 90% of each. A later RTL change needs a reason from a report, a review or a failing test, and its run record names that reason.
 
+Release 1.2: canceller taps
+---------------------------
+
+Release 1.1 lets firmware freeze the image canceller (CANCEL_STEP = 0) but not read it. The loop's state can be read through FREQ_CORR, while the canceller's tap cannot, so firmware can tell neither a converged canceller from one at its reset value nor report the IQ imbalance that the tap estimates. Release 1.2 adds two read-only registers, CANCEL_TAP_X at 0x040 and CANCEL_TAP_Y at 0x044, each holding tap 0 of its polarization (real part in bits 31:16, imaginary part in bits 15:0, bits 27:12 of the accumulators). The interface document gives their fields, responses and sampling edge.
+
+No flop is added. The tap flops feed the register file's read multiplexer, which feeds the existing read data register, so the scan chains and the clock trees stay as they are. Because clk_cfg is synchronous to clk_core with aligned rising edges, the 32 bits are captured at one clk_cfg edge on a path timed in one core period, and the word is coherent. The tap is taken at the edge that loads the read data, one clk_cfg cycle (two core edges) later than the FREQ_CORR copy of the same read, which the bench measures. The two offsets join the mapped set, so the response's error bit changes with the read data. A tap read while clk_core logic is in reset is refused, as TABLE_DATA is, because the logic behind it is in reset.
+
+The change is made as an ECO on the signed-off database of release 1.1, whose RTL and flow scripts stay as they are, so that make still rebuilds that database bit for bit. The RTL change (the canceller's tap output, the top's wiring and the register file) and the test change (the model's tap accessor and the bench runs that read both registers) are patches in ``eco/``, which make applies to a copy of the project. The flow chapter describes the ECO stage and its targets. The ECO has its own sign-off configuration, ``signoff/hfe_eco.toml``, with the limits of the block, a frozen table whose start is the 1.1 database, and goals on the cells added, removed and moved and the nets routed again. Release 1.1 remains the signed-off release until 1.2 passes.
+
 Timing plan
 -----------
 

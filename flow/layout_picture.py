@@ -32,6 +32,8 @@ OTHER = (150, 150, 150)
 MACRO = (60, 60, 60)
 PHYSICAL = (215, 215, 215)
 TEXT = (0, 0, 0)
+ECO_CELL = (0, 0, 0)
+ECO_NET = (255, 0, 0)
 
 # 3 x 5 glyphs of the legend, one string of three pixels a row
 GLYPHS = {
@@ -69,6 +71,8 @@ def main():
     parser.add_argument("odb", help="placed database")
     parser.add_argument("png", help="picture to write")
     parser.add_argument("--width", type=int, default=1000, help="picture width in pixels")
+    parser.add_argument("--eco-cells", help="file of cell names to mark as an ECO's")
+    parser.add_argument("--eco-nets", help="file of net names whose wires to mark as an ECO's")
     arguments = parser.parse_args()
 
     # Read the database
@@ -85,8 +89,8 @@ def main():
     height = max(1, round(die.dy() * scale))
 
     # Set up the palette
-    palette = [BACKGROUND, CORE, OTHER, MACRO, PHYSICAL, TEXT] + [colour for _, colour, _ in UNITS]
-    unit_index = {name: 6 + index for index, (name, _, _) in enumerate(UNITS)}
+    palette = [BACKGROUND, CORE, OTHER, MACRO, PHYSICAL, TEXT, ECO_CELL, ECO_NET] + [colour for _, colour, _ in UNITS]
+    unit_index = {name: 8 + index for index, (name, _, _) in enumerate(UNITS)}
     pixels = numpy.zeros((height, arguments.width), dtype=numpy.uint8)
 
     def fill(box, index):
@@ -118,8 +122,42 @@ def main():
     if placed == 0:
         sys.exit(f"layout_picture: no placed instance in {arguments.odb}")
 
+    # Mark an ECO's wires, then its cells, each cell with a margin so that it shows
+    marks = []
+    if arguments.eco_nets:
+        names = open(arguments.eco_nets).read().split()
+        segments = 0
+        for name in names:
+            net = block.findNet(name)
+            if net is None:
+                sys.exit(f"layout_picture: no net {name}")
+            if net.getWire() is None:
+                continue
+            paths = odb.dbWirePathItr()
+            paths.begin(net.getWire())
+            path = odb.dbWirePath()
+            while paths.getNextPath(path):
+                item = odb.dbWirePathShape()
+                while paths.getNextShape(item):
+                    if not item.shape.isVia():
+                        fill(item.shape.getBox(), 7)
+                        segments += 1
+        marks.append((7, "ECO NETS"))
+        print(f"layout_picture: {segments} wire segments of {len(names)} ECO nets marked")
+    if arguments.eco_cells:
+        names = open(arguments.eco_cells).read().split()
+        margin = int(round(1 / scale))
+        for name in names:
+            inst = block.findInst(name)
+            if inst is None:
+                sys.exit(f"layout_picture: no cell {name}")
+            box = inst.getBBox()
+            fill(odb.Rect(box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin), 6)
+        marks.append((6, "ECO CELLS"))
+        print(f"layout_picture: {len(names)} ECO cells marked")
+
     # Add the legend below the layout
-    entries = [(unit_index[name], label) for name, _, label in UNITS] + [(3, "MACRO"), (2, "OTHER")]
+    entries = [(unit_index[name], label) for name, _, label in UNITS] + [(3, "MACRO"), (2, "OTHER")] + marks
     dot = 3
     columns = 4
     column_width = arguments.width // columns

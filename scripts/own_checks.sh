@@ -7,7 +7,11 @@ cd "$(dirname "$0")/.."
 results=build/flow/results/asap7/hfe/base
 database=${1:-$results/6_final.odb}
 spef=${2:-$results/6_final.spef}
-out=build/own_checks
+out=${3:-build/own_checks}
+views=${4:-build/views}
+scan=${5:-build/scan}
+# an abstract whose pins the views must keep, as an ECO's must keep its start's
+reference_lef=${6:-}
 mkdir -p "$out"
 passed=0
 failed=0
@@ -37,10 +41,13 @@ check vt_mix bash scripts/measure.sh vt_mix "$database"
 check utilization bash scripts/measure.sh utilization "$database"
 
 # M7 bands open in the abstract of make views
-check abstract python3 scripts/check_abstract.py --lef build/views/hfe.lef
+check abstract python3 scripts/check_abstract.py --lef "$views/hfe.lef"
+if [ -n "$reference_lef" ]; then
+  check abstract_pins python3 scripts/compare_pins.py "$reference_lef" "$views/hfe.lef"
+fi
 
 # scan shift through every chain of the routed netlist
-check scan_shift bash scripts/scan_shift.sh "$database" build/scan
+check scan_shift bash scripts/scan_shift.sh "$database" "$scan"
 
 # four-state reset check of the RTL
 check xcheck bash scripts/reset_xcheck.sh
