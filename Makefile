@@ -180,7 +180,7 @@ ECO_PATCHES    := eco/rtl.patch eco/bench.patch
 ECO_SYNTH      := $(ECO_COPY)/build/flow/results/asap7/hfe/base/1_2_yosys.v
 ECO_RESULTS    := $(WORK_HOME)/results/asap7/hfe/eco
 ORFS_ECO       := $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=eco,$(ORFS))
-TAP_ECO_INPUTS := flow/eco_cones.py flow/tap_eco.tcl flow/tap_eco_route.py flow/tap_eco_final.tcl \
+TAP_ECO_INPUTS := flow/eco_cones.py flow/tap_eco.tcl flow/tap_eco_route.py flow/tap_eco_final.tcl eco/route_extra_nets.txt \
 	flow/eco_timing.tcl flow/clock_arrivals.tcl constraints/func.sdc constraints/shift.sdc $(ECO_PATCHES)
 TAP_ECO_HASH   := $(call stage_hash,$(FINAL_HASH),$(call section,ECO,),$(TAP_ECO_INPUTS))
 PLATFORM_LEF   := $(FLOW_HOME)/platforms/asap7/lef
@@ -218,7 +218,15 @@ $(STAMPS)/tap_eco-$(TAP_ECO_HASH): | $(STAMPS)/final-$(FINAL_HASH)
 	cp $(RESULTS_DIR)/6_final.odb $(ECO_RESULTS)/5_9_start.odb
 	HFE_TAP_ECO_SPEF=$(RESULTS_DIR)/6_final.spef HFE_TAP_ECO_CONES=$(ECO_RESULTS)/tap_eco_cones.json \
 	  $(ORFS_ECO) run RUN_SCRIPT=$(FLOW_ROOT)/flow/tap_eco.tcl RUN_LOG_NAME_STEM=5_9_tap_eco
-	$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_ROOT)/flow/tap_eco_route.py RUN_LOG_NAME_STEM=5_9_tap_eco_route
+	rm -f $(ECO_RESULTS)/tap_eco_extra_nets.txt
+	for attempt in 1 2 3; do \
+	  rm -f $(ECO_RESULTS)/tap_eco_route.status; \
+	  $(ORFS_ECO) run RUN_SCRIPT=$(FLOW_ROOT)/flow/tap_eco_route.py RUN_LOG_NAME_STEM=5_9_tap_eco_route_$$attempt; \
+	  result=$$(cat $(ECO_RESULTS)/tap_eco_route.status 2>/dev/null); \
+	  [ "$$result" = routed ] && break; \
+	  [ "$$result" = retry ] || { echo "eco: routing attempt $$attempt stopped ($$result)"; exit 1; }; \
+	done; \
+	[ "$$(cat $(ECO_RESULTS)/tap_eco_route.status)" = routed ] || { echo "eco: routing left violations after 3 attempts"; exit 1; }
 	$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_ROOT)/flow/tap_eco_final.tcl RUN_LOG_NAME_STEM=5_9_tap_eco_final
 	cp $(RESULTS_DIR)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(RESULTS_DIR)/6_final.sdc $(ECO_RESULTS)/6_final.sdc

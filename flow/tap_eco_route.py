@@ -83,6 +83,7 @@ for net in block.getNets():
 # Add the held nets that an earlier attempt left in violations
 extra_file = f"{results}/tap_eco_extra_nets.txt"
 extra = set(open(extra_file).read().split()) if os.path.exists(extra_file) else set()
+extra |= set(open(f"{os.environ['FLOW_ROOT']}/eco/route_extra_nets.txt").read().split())
 neighbours |= {name for name in extra if name not in changed}
 for name in neighbours:
     net = block.findNet(name)

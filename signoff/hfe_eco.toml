@@ -129,8 +129,9 @@ figure = "synth_cells"
 max = 99187
 
 # The ECO's own targets, from its trial placement with buffers and hold repair
-# (run 028: 747 cells added, 382 removed, 1,238 nets to route), with 10% in hand
-# for the final repair. No start cell may move.
+# (run 028: 747 cells added, 382 removed, 1,238 nets to route, and 1,155 more
+# whose M1 or M2 wires pass over a new cell or that eco/route_extra_nets.txt
+# names), with 10% in hand. No start cell may move.
 [[goal]]
 figure = "cells_added"
 max = 822
@@ -145,7 +146,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1362
+max = 2632
 
 # drivers and loads at every port
 [[timing.port]]

@@ -73,11 +73,14 @@ Release 1.0 is commit 9e9d2d9, signed off on run 022 (`make signoff` at commit e
 | Frequency-loop latency within 22 cycles, lock held under a stepped IF offset | met: 21 cycles, lock held | bench run stepped_if, sign-off's bench check of run 026 |
 | GDS, abstract, timing model and SDC of both modes from the signed-off database | met: written from run 026's database; six models match the flat block within 1% of the period | `make views` (`build/views/MANIFEST`, commit 47241ec, clean checkout) |
 
+Release 1.2 (the canceller tap registers CANCEL_TAP_X and CANCEL_TAP_Y, a functional ECO on release 1.1's database) is not signed off, and release 1.1 remains the signed-off release. Its first full pass (run 028, on the flow inputs of the commit that adds run 028) ended SIGNOFF FAIL hfe_eco with 25 checks passing, among them equiv, rtl, gatesim, bench, frozen, slack, power, ir and lvs. It failed on 475 corner-spacing markers of the router check and 195 corner-to-corner spacing errors of the DRC deck on M2 and M3, one slew of 0.354 ns at SS against 0.32, and nets_rerouted at 2,666 against its goal of 2,632. These stand in signoff/pending. The ECO added 747 cells, removed 382 and moved none, and its database has setup +15.2 ps at SS and hold down to +2.0 ps (shift, FF). Every project check passed on it, including the comparison of its abstract's pins with 1.1's. The bench now catches all 30 of sign-off's mutants (20 of 20 in control logic), so the four survivors of 1.1 are closed. The release run of `signoff/hfe_eco.toml` was not made, and `make signoff` has not yet run end to end with the ECO.
+
 ## Open items
+
+- Release 1.2 is not signed off: routing and DRC corner spacing, one slew and the nets_rerouted goal fail (run 028, signoff/pending).
 
 - The DRC deck ran on 62 of the die's 308 windows, as sign-off draws them.
 - The equivalence runs of the image canceller and the frequency detector against their 1.0 modules do not finish: the canceller's four sums and lag-0 correlation, and the detector's `square_i`, `fourth_i` and cross-sum stages stay undecided. Their arithmetic rests on module simulations against 1.0. The decimator's proof holds from any state in which the paired registers agree, such as the state after reset, not from an arbitrary power-up state.
-- Four mutants survive in the rewritten arithmetic (canceller twice, detector, decimator), and the locked bench cannot gain a test for them (verification chapter).
 - SLVT cells are 24.75% of the cells, 0.25 points under the limit of 25%, so a later repair has about 200 SLVT cells to spend.
 - Hold in shift mode at FF is met by 10.5 ps, on the ADC FIFO's overflow toggle into its synchronizer on clk_cfg (run 026); a top whose flat timing reads hold a few ps worse than the block alone leaves little margin there.
 - The ECO stage routes every signal net again from the repaired guides, because a router in a session of its own drew over the kept wires (run 019). Routing only the touched nets ran out of memory at 36 GB when tried on 1.0's database (run 023). The stage's routing takes 78 minutes at 8 threads (run 026).
