@@ -322,7 +322,12 @@ foreach scene $all_scenes {
 report_data_pins placed
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 use_mode func
-repair_design -slew_margin $::env(HFE_ECO_SLEW_MARGIN) -cap_margin $::env(HFE_ECO_SLEW_MARGIN)
+# The wire length limit buffers the long tap nets, which the slew limit alone
+# left as they were: an INVx2 on a 164 um net of the Y canceller had a slew of
+# 0.354 ns at SS once routed, against 0.32 (run 028), while its estimate had
+# passed with the margin.
+repair_design -slew_margin $::env(HFE_ECO_SLEW_MARGIN) -cap_margin $::env(HFE_ECO_SLEW_MARGIN) \
+  -max_wire_length 100
 eco_note "repair_design done"
 repair_timing -setup -setup_margin $::env(HFE_ECO_SETUP_MARGIN) -skip_last_gasp
 eco_note "setup repair done"
