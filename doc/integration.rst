@@ -70,7 +70,7 @@ rst_adc_n, rst_core_n and rst_cfg_n are active low, one for each domain. Each ma
      - The FIFO's write side stops and clears its pointer. The read side restarts the FIFO, so bb_valid falls and no stale word is read. The taps, power average and loop keep their values, the registers are not touched and no FIFO fault is flagged.
      - bb_valid returns once the FIFO has refilled and the pipeline has flushed, about 40 core cycles after the reset ends.
    * - rst_core_n
-     - The core pipeline, NCO phase, taps, loop integrator, power average, snapshot control and the bridge's core side return to their reset values, bb_valid is low and the FIFO restarts. The register file keeps its contents and serves the plain registers. TABLE_DATA, a SNAP_CONTROL write or a SNAP_DATA_LO read ends with SLVERR, and STATUS.CORE_RESET reads 1.
+     - The core pipeline, NCO phase, taps, loop integrator, power average, snapshot control and the bridge's core side return to their reset values, bb_valid is low and the FIFO restarts. The register file keeps its contents and serves the plain registers. TABLE_DATA, a SNAP_CONTROL write, a SNAP_DATA_LO read or, in release 1.2, a read of CANCEL_TAP_X or CANCEL_TAP_Y ends with SLVERR, and STATUS.CORE_RESET reads 1.
      - The core starts from its reset values with the configuration that the register file kept. bb_valid returns as after rst_adc_n while RUN is 1.
    * - rst_cfg_n
      - The register file returns to its reset values. RUN and LOOP_ENABLE fall, so bb_valid falls, the taps freeze, the loop integrator and the correction clear and NCO_FREQ is 0. AWREADY, WREADY, ARREADY, BVALID and RVALID are low.
@@ -307,6 +307,17 @@ The margin scales with the period because the port budgets are shares of it. On 
    scripts/check_models.sh build/views build/flow/results/asap7/hfe/base/6_final.odb build/flow/results/asap7/hfe/base/6_final.spef
 
 ``tests/check_models_test.sh`` shows that it fails. It runs the check on the typical func model of ``build/views``, which must pass, then without a database, without a model, on a copy with the hold arc of s_axi_wdata[0] removed, on one with a value that is no number, with an SDC that keeps its driving cell, and on a copy with the setup of adc_x_data[0] moved by 20 ps, and expects each to fail for its own reason. It needs the routed database and the views, and fails at once without them.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with two read-only registers, CANCEL_TAP_X at 0x040 and CANCEL_TAP_Y at 0x044, made as a functional ECO on 1.1's routed database. The interface chapter specifies them. For the top and its firmware:
+
+- The ports, the outline, the pins and their order, the M7 bands and the clock trees are those of release 1.1. ``scripts/compare_pins.py`` compares the two abstracts pin by pin, and a top that holds 1.1's abstract takes 1.2's without a change of floorplan.
+- Each register gives tap 0 of its canceller, the real part in bits 31:16 and the imaginary part in bits 15:0, the 16-bit tap that the canceller multiplies by. At CANCEL_TAPS of 2 or 3 it still gives tap 0.
+- A read samples the tap at the clk_cfg edge that loads the read data. FREQ_CORR's clk_cfg copy is one clk_cfg cycle, two core edges, older than a tap read in the same cycle. With CANCEL_STEP 0 the taps are frozen, and two reads give a consistent pair.
+- While clk_core logic is in reset, a read of either register ends with SLVERR and data 0, as a TABLE_DATA access does. From the first clk_cfg cycle after the reset, both read 0 until the canceller adapts. A write to either answers OKAY and changes nothing, as a write to ID does.
+- ``make views-eco`` writes the hand-off views of release 1.2 to ``build/views_eco`` from the ECO's database in the same way as ``make views``, one session for each corner and mode.
 
 Scan
 ----

@@ -260,6 +260,41 @@ The decimator is therefore proved equal to its 1.0 module, while the canceller a
 
 With the loop locked on a tone, the blind update brings the canceller taps to about 0.93 of full scale and no further, because the rounding of the output leaves a dead zone. The simulation therefore loads taps near sqrt(2) into both modules to reach the saturation bounds.
 
+Release 1.2: the tap registers
+------------------------------
+
+Release 1.2 adds CANCEL_TAP_X and CANCEL_TAP_Y (see the interface chapter). Its RTL and bench are patches, ``eco/rtl.patch`` and ``eco/bench.patch``, which ``make eco-copy`` applies to a copy of the project in ``build/eco/project``. The bench patch adds the following, and sign-off's bench, coverage, mutants and gatesim checks of ``signoff/hfe_eco.toml`` run the copy's bench with it.
+
+- The model gives tap 0 of each canceller at every core cycle (``tap_words()``, traces ``tap_x`` and ``tap_y``), in the register format.
+- ``tests/gen_cases.py`` writes the ``taps_*`` vectors: 3,200 words of a clean tone with the loop and the canceller on (CANCEL_STEP 1), turned by a phase step halfway, with the expected outputs, FREQ_CORR and both taps for every word. The script stops if tap 0 changes in fewer than a quarter of the cycles.
+- The tap checks run at the start of the directed run (``+test=directed``), so that sign-off's limit of 12 runs holds. A run of their own (``+test=cancel_taps``) stays in the bench for debugging and is not in the design's list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What the directed run checks
+   * - Frozen at reset
+     - Both registers read 0, four times each, with CANCEL_STEP 0 while data flows.
+   * - Adapting, at the stated edge
+     - Two passes of the tap stream, the second with the core reset released one core cycle later, so that reads meet both phases of clk_cfg against clk_core. Each read is compared with the model's tap at the core edge that loads the read data, three core cycles before RVALID rises. The run fails unless at least 40 reads differ from the model's tap one core cycle earlier and 40 from the one after, so that a read sampled one edge off would fail.
+   * - Against FREQ_CORR
+     - In the second pass, FREQ_CORR reads are compared with the model's c five core cycles before RVALID rises, two core edges earlier than a tap read.
+   * - Mid-traffic
+     - The second pass mixes tap reads with STATUS, LOOP_GAIN and FREQ_CORR reads, writes of all ones and of 0 to the tap registers, and a SNAP_ADDR write that meets a tap read; some reads hold RREADY low for 0 to 2 cycles.
+   * - Frozen by firmware
+     - CANCEL_STEP 0 in mid-stream: the frozen pair must be a pair of the model's taps near the write, the model's own X tap must move on after it, and 48 reads over 720 core cycles must return the frozen pair.
+   * - Writes
+     - Writes of the complement, and a one-byte write, answer OKAY and change neither tap nor any other register.
+   * - Reset of clk_core alone
+     - Reads of both registers are answered SLVERR with data 0, and writes OKAY, while STATUS shows the core reset.
+   * - First clk_cfg cycle after it
+     - A read issued at the first clk_cfg edge after the reset ends is answered OKAY with 0, once for each register, and both still read 0 two hundred core cycles later with CANCEL_STEP 0.
+
+The saturation bound of the taps is not reached: with the loop locked on a tone, the blind update brings the taps to about 0.93 of full scale (see above), and no stimulus at the ports drives them further. The bound is therefore not read through the registers in any run, and this stays a weakness of the 1.2 bench. The canceller's module simulation reaches the bounds by loading taps near sqrt(2), but it does not read the registers.
+
+With the patch applied, the copy's bench passes its 12 runs, line coverage is 100% (861 of 861) and branch coverage 99.6% (254 of 255; the clock multiplexer's test branch is the miss), and 30 of 30 mutants are caught, 20 of 20 in control logic (sign-off run 028 of ``signoff/hfe_eco.toml``). The bench also runs on the ECO's final netlist (gatesim, ``final``), which covers the review case of a missing ``rsp_error`` cone.
+
 Checks of the routed design
 ---------------------------
 

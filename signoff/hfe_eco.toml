@@ -128,13 +128,16 @@ sdc = ["constraints/shift.sdc"]
 figure = "synth_cells"
 max = 99187
 
-# The ECO's own targets, from its trial placement with buffers and hold repair
-# (run 028: 747 cells added, 382 removed, 1,238 nets to route, and 1,155 more
-# whose M1 or M2 wires pass over a new cell or that eco/route_extra_nets.txt
-# names), with 10% in hand. No start cell may move.
+# The ECO's own targets, from its trial placement with buffers and hold repair,
+# before its routing (run 029: 770 cells added, 382 removed, 1,261 nets to
+# route and 1,237 more whose M1 or M2 wires pass over a new cell or that
+# eco/route_extra_nets.txt names), with 10% in hand. nets_rerouted also counts
+# the 382 nets removed with the old cones, which run 028's goal left out:
+# (1,261 + 1,237 + 382) x 1.1. The removed cells are the old cones exactly.
+# No start cell may move.
 [[goal]]
 figure = "cells_added"
-max = 822
+max = 847
 
 [[goal]]
 figure = "cells_removed"
@@ -146,7 +149,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2632
+max = 3168
 
 # drivers and loads at every port
 [[timing.port]]
