@@ -95,12 +95,13 @@ changed |= neighbours
 open(f"{results}/tap_eco_neighbours.txt", "w").write("\n".join(sorted(neighbours)) + "\n")
 note(f"{len(neighbours)} nets over the {len(cells)} new cells or named by an earlier attempt ({len(extra)}) routed again as well, {len(changed)} nets to route")
 
-# Hold every other net: its wires become obstructions on their layers, and the
-# net itself a special net without wires, which the router leaves alone. The
-# router keeps clear of the obstructions by every rule of the layer, corner
-# spacing too. Held as special wires, as in run 028, they were not judged for
-# corner spacing by the router (475 markers at sign-off), although its check
-# finds such markers against obstructions. The path iterator leaves out the
+# Hold every other net: its wires become special wires of a special net, which
+# the router keeps as they are and routes around. The router does not judge
+# corner spacing against special wires, so markers of that rule can stand
+# between new and held wires (475 in run 028). Obstructions in their place,
+# which its check does judge, took the router to 44 GB of 47 with all held
+# shapes, and with those near the new nets' guides alone left 92 violations
+# stuck and ran out of memory (run 029). The path iterator leaves out the
 # router's patches (RECT), so those are read from the DEF.
 def sections(text, name):
     start = text.index(f"\n{name} ")
@@ -124,21 +125,13 @@ technology = design.getTech().getDB().getTech()
 held = 0
 shapes = 0
 patches = 0
-obstructions = 0
-
-
-def obstruct(layer, x1, y1, x2, y2):
-    global obstructions
-    odb.dbObstruction_create(block, layer, x1, y1, x2, y2)
-    obstructions += 1
-
-
 for net in block.getNets():
     if net.isSpecial() or net.getName() in changed:
         continue
     wire = net.getWire()
     if wire is None:
         continue
+    special = odb.dbSWire_create(net, "ROUTED")
     paths = odb.dbWirePathItr()
     paths.begin(wire)
     path = odb.dbWirePath()
@@ -151,20 +144,17 @@ for net in block.getNets():
                 if via is None:
                     via = shape.getVia()
                 x, y = shape.getViaXY()
-                for box in via.getBoxes():
-                    layer = box.getTechLayer()
-                    if layer is None:
-                        sys.exit(f"tap_eco_route: a box of via {via.getName()} has no layer")
-                    obstruct(layer, x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax())
+                odb.dbSBox_create(special, via, x, y, "NONE")
             else:
-                obstruct(shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+                odb.dbSBox_create(special, shape.getTechLayer(), shape.xMin(), shape.yMin(),
+                                  shape.xMax(), shape.yMax(), "NONE")
             shapes += 1
     text = edited_nets.get(net.getName().replace("\\", "\\\\"), edited_nets.get(net.getName(), ""))
     for match in patch_pattern.finditer(text):
         layer = technology.findLayer(match.group(1))
         x, y = int(match.group(2)), int(match.group(3))
         dx1, dy1, dx2, dy2 = (int(value) for value in match.group(4, 5, 6, 7))
-        obstruct(layer, x + dx1, y + dy1, x + dx2, y + dy2)
+        odb.dbSBox_create(special, layer, x + dx1, y + dy1, x + dx2, y + dy2, "NONE")
         patches += 1
     odb.dbWire_destroy(wire)
     net.setSpecial()
@@ -172,7 +162,7 @@ for net in block.getNets():
 missing = [name for name in changed if block.findNet(name) is None]
 if missing:
     sys.exit(f"tap_eco_route: nets not in the DEF: {missing[:5]}")
-note(f"{held} nets held with {shapes} shapes and {patches} patches as {obstructions} obstructions")
+note(f"{held} nets held with {shapes} shapes and {patches} patches")
 
 # Route the changed nets
 for old_report in os.listdir(reports):
