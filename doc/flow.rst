@@ -236,7 +236,7 @@ Release 1.2 adds the two tap registers of the specification as an ECO on release
 #. ``flow/tap_eco.tcl`` times release 1.1's database as ``flow/eco.tcl`` does, copies the cones into it with registers matched by name, moves each changed register onto its new cone and removes the old gates that drive nothing, back through their inputs. The new cells start at the centre of their pins, and an inverter on a distant register's output at that register, so that the long tap nets follow it. They are legalized with every start cell locked. The start cells and nets are then held (dont_touch), the new nets get placement estimates while every other net keeps its extracted wires, and the stage repairs slew and capacitance, setup and hold in LVT and RVT only. Each changed register whose hold slack stays under 15 ps gets a buffer of its own. It writes the added and removed cells, the nets to route and ``5_9_tap_eco_place.def``, which keeps the reserved M7 bands as obstructions.
 #. ``flow/tap_eco_route.py`` reads that DEF in a session of its own. It also routes again every net whose M1 or M2 wires pass over a new cell, since held there they left the new cells' pins without access, and the nets that ``eco/route_extra_nets.txt`` names (six held nets that stood in violations of an earlier attempt of run 028). Every other net keeps its wires as special wires of a special net, with the router's patches read from the DEF, so that the router keeps them and routes around them. The script routes globally and in detail (at most 24 passes) and stops on any violation, naming the held nets in it for the next attempt; ``make tap_eco`` makes three attempts. It then splices the new wiring into the edited DEF.
 
-   The router does not judge corner spacing against special wires: run 028 ended with no router violation, and sign-off found 475 corner-spacing markers between new and held wires. A test on run 028's layout showed that the router's check (``drt::check_drc``) reports such a marker when the held wire is an obstruction, and not when it is a special wire. Two attempts with obstructions followed (run 029). With every held shape as an obstruction, the router needed 44 GB of the machine's 47 in its first pass and was stopped in its second. With only the held shapes within 1 um of the new nets' guides as obstructions (half of them), it came down from 12,908 violations to 92 in 12 passes, most of them end-of-line keep-outs on M2 that did not fall further, and ran out of memory at 48 GB. An obstruction is a rectangle of its own, so the ends of each piece count as line ends that the wire does not have. The stage therefore holds the other nets as special wires, and corner spacing stays open (see the README).
+   The router does not judge corner spacing against special wires: run 028 ended with no router violation, and sign-off found 475 corner-spacing markers between new and held wires. A test on run 028's layout showed that the router's check (``drt::check_drc``) reports such a marker when the held wire is an obstruction, and not when it is a special wire. Two attempts with obstructions followed (run 029). With every held shape as an obstruction, the router needed 44 GB of the machine's 47 in its first pass and was stopped in its second. With only the held shapes within 1 um of the new nets' guides as obstructions (half of them), its violations fell from 12,908 to 92 and stayed there, most of them end-of-line keep-outs on M2, and ran out of memory at 48 GB. An obstruction is a rectangle of its own, so the ends of each piece count as line ends that the wire does not have. The stage therefore holds the other nets as special wires, and corner spacing stays open (see the README).
 #. ``flow/tap_eco_final.tcl`` reads the spliced DEF, checks placement, routing and the M7 bands, and writes ``6_1_fill.odb`` of the variant ``eco``. The stock final stage then writes ``6_final.odb``, the SPEF and the GDS in ``build/flow/results/asap7/hfe/eco``.
 
 The repair also limits the new nets to 100 um (``repair_design -max_wire_length``), so that the long tap nets get buffers. In run 028 the slew limit alone left an INVx2 on a 164 um net from the Y canceller, whose slew was 0.354 ns at SS once routed, against 0.32.

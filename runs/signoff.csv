@@ -16,16 +16,16 @@ hfe,timed_endpoints,28017
 hfe,wire_length_um,350849
 hfe_eco,bench_loop_latency_cycles,21
 hfe_eco,bench_output_samples_per_cycle,4
-hfe_eco,cell_area_um2,10981.6
+hfe_eco,cell_area_um2,10984.3
 hfe_eco,core_area_um2,28291.7
 hfe_eco,die_area_um2,30159.8
 hfe_eco,excepted_endpoints,162
 hfe_eco,exceptions,24
-hfe_eco,hold_slack_ns,0.00195
+hfe_eco,hold_slack_ns,0.001724
 hfe_eco,max_delays_ns,1.241
 hfe_eco,period_ns,0.941
-hfe_eco,power_mw,69.7639
-hfe_eco,setup_slack_ns,0.015202
+hfe_eco,power_mw,69.7611
+hfe_eco,setup_slack_ns,0.015266
 hfe_eco,synth_cells,79331
 hfe_eco,timed_endpoints,28017
-hfe_eco,wire_length_um,366119
+hfe_eco,wire_length_um,366144

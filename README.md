@@ -16,36 +16,38 @@ CANCEL_TAPS is 1. The first synthesis of the 1.1 RTL counts 72,855 logic cells a
 
 Figures of run 026 come from commit 47241ec and its database; bench, coverage and mutant figures from the sign-off run's checks of the same run; cell counts at first synthesis from run 024.
 
-| Target | Limit | Release 1.1 (commit 47241ec) | Release 1.0 (commit 9e9d2d9) |
-|---|---|---|---|
-| Throughput, complex output samples per core cycle | at least 4 | 4.000 (bench run workload) | 4.000 |
-| Frequency loop latency, core cycles | at most 22 | 21 (model: 21) | 21 |
-| Setup, func, routed, SS | met | +16.5 ps | +11.2 ps |
-| Setup, func, TT and FF; setup, shift, every corner | met | +127.2 ps TT, +173.5 ps FF; shift at least +4.17 ns | +126.0 ps TT, +172.9 ps FF; shift at least +4.1 ns |
-| Hold, func, routed, SS / TT / FF | met | +43.2 / +26.3 / +13.8 ps | +41.8 / +24.9 / +14.8 ps |
-| Hold, shift, routed, SS / TT / FF | met | +34.3 / +18.7 / +10.5 ps | +35.7 / +16.2 / +3.6 ps |
-| Slew, capacitance, fanout | met | met at every corner | met at every corner |
-| Clock skew per domain, all sinks, SS | at most 80 ps | 45.5 ps (clk_core), 9.7 (clk_adc), 13.8 (clk_cfg) | 38.6, 8.3, 52.9 ps |
-| Clock insertion delay, SS | at most 350 ps | 287.0 ps (clk_cfg), 280.0 (clk_core) | 298.3 ps (clk_core) |
-| SRAM clock pins against the register mean | 0 to 30 ps early | 18.7 to 12.0 ps early at SS, 19.2 to 9.7 at TT, 20.0 to 4.7 at FF | 18.3 to 7.5 ps early over the three corners |
-| clk_cfg balanced to clk_core | plan: within 30 ps | 17.9 ps at SS | 5.9 ps at SS |
-| Hold buffers | under 8% of cell area | 4.16% (4,473 cells, 456.1 um2) | 3.12% (4,530 cells, 462.2 um2) |
-| SLVT cells | at most 25% | 24.75% | 18.47% |
-| Static IR drop per rail | at most 3% | VSS 1.34% (9.4 mV), VDD 1.06% | VSS 1.64%, VDD 1.03% |
-| Power at TT on the workload | none (estimate) | 69.7 mW | 80.9 mW |
-| Router violations, overflow | none | none (route and ECO stages) | none |
-| DRC, LVS, routing, macros, placement, grid, power, equivalence, gate simulation, size, structure, crossings, clocks, SDC, constrained, exceptions, corners, parasitics, electrical, goals | pass | pass (DRC on 62 of the die's 308 windows) | pass (DRC on 80 of 400 windows) |
-| RTL match | pass | pass | pass |
-| Scan shift through every chain of the routed netlist | pass | pass (8 chains, 838 or 839 flops, 6 lockup latches) | pass (970 or 971 flops) |
-| Outline | 1.6:1 at 52%; die at most 37,169 um2 | 219.456 x 137.430 um (30,160 um2), 54.03% routed | 243.648 x 152.550 um (37,169 um2), 54.57% |
-| Synthesized cells | at most 99,187 (1.1 goal) | 78,427 (run 024) | 109,887 |
-| Logic cells at first synthesis, whole block | about 50,000 (estimate) | 72,855 (run 024) | 103,642 |
-| Logic cells, decimators X and Y | | 7,136 and 7,110 | 16,781 and 16,764 |
-| Logic cells, cancellers X and Y | | 9,840 and 9,750 | 13,217 and 13,227 |
-| Logic cells, frequency detector | | 14,104 | 18,682 |
-| Placed standard cells, cell area, routed | | 81,053, 10,953 um2 | 113,702, 14,803 um2 |
-| Coverage of lines and branches | at least 90% | 99.5%, 98.8% | 99.5%, 98.7% |
-| Mutants caught by the bench, all and control | 85% and 70% | 26 of 30 and 20 of 20 | 30 of 30 and 20 of 20 |
+| Target | Limit | Release 1.1 (commit 47241ec) | Release 1.0 (commit 9e9d2d9) | Release 1.2, not signed off (run 029, flow inputs of commit 48357c3) |
+|---|---|---|---|---|
+| ECO cells added, removed, moved | goals 847, 382, 0 | | | 770, 382, 0 |
+| ECO nets rerouted (sign-off) | goal at most 3,168 | | | 2,769 |
+| Throughput, complex output samples per core cycle | at least 4 | 4.000 (bench run workload) | 4.000 | 4.000 |
+| Frequency loop latency, core cycles | at most 22 | 21 (model: 21) | 21 | 21 |
+| Setup, func, routed, SS | met | +16.5 ps | +11.2 ps | +15.3 ps |
+| Setup, func, TT and FF; setup, shift, every corner | met | +127.2 ps TT, +173.5 ps FF; shift at least +4.17 ns | +126.0 ps TT, +172.9 ps FF; shift at least +4.1 ns | +127.2 ps TT, +173.5 ps FF; shift at least +4.18 ns |
+| Hold, func, routed, SS / TT / FF | met | +43.2 / +26.3 / +13.8 ps | +41.8 / +24.9 / +14.8 ps | +41.9 / +19.8 / +9.7 ps |
+| Hold, shift, routed, SS / TT / FF | met | +34.3 / +18.7 / +10.5 ps | +35.7 / +16.2 / +3.6 ps | +35.2 / +17.8 / +1.7 ps |
+| Slew, capacitance, fanout | met | met at every corner | met at every corner | met at every corner |
+| Clock skew per domain, all sinks, SS | at most 80 ps | 45.5 ps (clk_core), 9.7 (clk_adc), 13.8 (clk_cfg) | 38.6, 8.3, 52.9 ps | 48.8 ps (clk_core), 9.7 (clk_adc), 15.5 (clk_cfg) |
+| Clock insertion delay, SS | at most 350 ps | 287.0 ps (clk_cfg), 280.0 (clk_core) | 298.3 ps (clk_core) | 298.1 ps (clk_cfg), 282.7 (clk_core) |
+| SRAM clock pins against the register mean | 0 to 30 ps early | 18.7 to 12.0 ps early at SS, 19.2 to 9.7 at TT, 20.0 to 4.7 at FF | 18.3 to 7.5 ps early over the three corners | 18.8 to 10.3 ps early at SS, 19.7 to 7.3 at TT, 20.5 to 2.4 at FF |
+| clk_cfg balanced to clk_core | plan: within 30 ps | 17.9 ps at SS | 5.9 ps at SS | 27.0 ps at SS |
+| Hold buffers | under 8% of cell area | 4.16% (4,473 cells, 456.1 um2) | 3.12% (4,530 cells, 462.2 um2) | 4.15% (4,473 cells, 456.1 um2) |
+| SLVT cells | at most 25% | 24.75% | 18.47% | 24.53% |
+| Static IR drop per rail | at most 3% | VSS 1.34% (9.4 mV), VDD 1.06% | VSS 1.64%, VDD 1.03% | VSS 1.37% (9.6 mV), VDD 1.06% |
+| Power at TT on the workload | none (estimate) | 69.7 mW | 80.9 mW | 69.8 mW |
+| Router violations, overflow | none | none (route and ECO stages) | none | none at the ECO's router; sign-off's routing check finds 493 corner-spacing markers (open) |
+| DRC, LVS, routing, macros, placement, grid, power, equivalence, gate simulation, size, structure, crossings, clocks, SDC, constrained, exceptions, corners, parasitics, electrical, goals | pass | pass (DRC on 62 of the die's 308 windows) | pass (DRC on 80 of 400 windows) | pass, except routing (493 corner-spacing markers) and DRC (209 corner-to-corner errors, M2.S.6 and M3.S.6), both open |
+| RTL match | pass | pass | pass | pass |
+| Scan shift through every chain of the routed netlist | pass | pass (8 chains, 838 or 839 flops, 6 lockup latches) | pass (970 or 971 flops) | pass (8 chains) |
+| Outline | 1.6:1 at 52%; die at most 37,169 um2 | 219.456 x 137.430 um (30,160 um2), 54.03% routed | 243.648 x 152.550 um (37,169 um2), 54.57% | 1.1's outline, pins and placement unchanged, 54.14% routed |
+| Synthesized cells | at most 99,187 (1.1 goal) | 78,427 (run 024) | 109,887 | 79,331 (patched RTL) |
+| Logic cells at first synthesis, whole block | about 50,000 (estimate) | 72,855 (run 024) | 103,642 | not counted |
+| Logic cells, decimators X and Y | | 7,136 and 7,110 | 16,781 and 16,764 | not counted |
+| Logic cells, cancellers X and Y | | 9,840 and 9,750 | 13,217 and 13,227 | not counted |
+| Logic cells, frequency detector | | 14,104 | 18,682 | not counted |
+| Placed standard cells, cell area, routed | | 81,053, 10,953 um2 | 113,702, 14,803 um2 | 81,441, 10,984 um2 |
+| Coverage of lines and branches | at least 90% | 99.5%, 98.8% | 99.5%, 98.7% | 100%, 99.6% (patched copy) |
+| Mutants caught by the bench, all and control | 85% and 70% | 26 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 (patched copy) |
 
 ## Release 1.1: area recovery
 
@@ -73,11 +75,21 @@ Release 1.0 is commit 9e9d2d9, signed off on run 022 (`make signoff` at commit e
 | Frequency-loop latency within 22 cycles, lock held under a stepped IF offset | met: 21 cycles, lock held | bench run stepped_if, sign-off's bench check of run 026 |
 | GDS, abstract, timing model and SDC of both modes from the signed-off database | met: written from run 026's database; six models match the flat block within 1% of the period | `make views` (`build/views/MANIFEST`, commit 47241ec, clean checkout) |
 
-Release 1.2 (the canceller tap registers CANCEL_TAP_X and CANCEL_TAP_Y, a functional ECO on release 1.1's database) is not signed off, and release 1.1 remains the signed-off release. Its first full pass (run 028, on the flow inputs of the commit that adds run 028) ended SIGNOFF FAIL hfe_eco with 25 checks passing, among them equiv, rtl, gatesim, bench, frozen, slack, power, ir and lvs. It failed on 475 corner-spacing markers of the router check and 195 corner-to-corner spacing errors of the DRC deck on M2 and M3, one slew of 0.354 ns at SS against 0.32, and nets_rerouted at 2,666 against its goal of 2,632. These stand in signoff/pending. The ECO added 747 cells, removed 382 and moved none, and its database has setup +15.2 ps at SS and hold down to +2.0 ps (shift, FF). Every project check passed on it, including the comparison of its abstract's pins with 1.1's. The bench now catches all 30 of sign-off's mutants (20 of 20 in control logic), so the four survivors of 1.1 are closed. The release run of `signoff/hfe_eco.toml` was not made, and `make signoff` has not yet run end to end with the ECO.
+## Release 1.2: the canceller tap registers
+
+Release 1.2 adds CANCEL_TAP_X (0x040) and CANCEL_TAP_Y (0x044), which give tap 0 of each image canceller, as a functional ECO on release 1.1's signed-off database (`6_final.odb`, SHA-256 a3bc7d86...), with 1.1's RTL and flow scripts left as they are. The RTL and bench changes are the patches in eco/, and `make tap_eco` applies them to a copy of the project, copies the fan-in cones of the 33 changed registers (the 32 bits of `u_regs.rsp_rdata` and `u_regs.rsp_error`, the other 7,275 registers proved equal) into the database, places and repairs them with every start cell locked, and routes the changed nets with every other wire held (flow chapter, "Functional ECO of release 1.2").
+
+**Release 1.2 is not signed off, and release 1.1 remains the signed-off release.** Its second pass (run 029; placement with the flow inputs of commit 7df63dc, routing and final steps with those of 48357c3) ended `SIGNOFF FAIL hfe_eco (not signed off): 25 passed; failed: electrical, goals; open: routing, drc`. Electrical and goals failed only because their rows from run 028 were still in signoff/pending: the slew is met (the new nets are limited to 100 um) and the goals are met (770 cells added of at most 847, 382 removed, 0 moved, 2,769 nets rerouted of at most 3,168), and their rows were removed. Routing (493 corner-spacing markers on M2 to M4) and DRC (209 corner-to-corner errors, M2.S.6 and M3.S.6) stay open in signoff/pending: the ECO's router holds every other net as special wires and does not judge corner spacing against them. Three attempts missed: special wires (runs 028 and 029), every held shape as an obstruction (44 GB of the machine's 47 in the router's first pass, stopped), and the held shapes near the new nets as obstructions (92 violations stuck, then out of memory). Equiv, rtl, gatesim, bench, coverage, mutants, frozen, slack, clocks, crossings, power, ir and lvs pass, and every project check passes on the ECO's database, including the comparison of its abstract's pins with 1.1's (all 278 pins equal). The clk_cfg tree reads about 10 ps later at SS than in 1.1 (mean 290.0 ps against 280.0), within its limits. The release run of `signoff/hfe_eco.toml` was not made, since the configuration does not pass, and `make signoff` has not run end to end with the ECO from an empty build folder. The bench of the patched copy catches all 30 of sign-off's mutants (20 of 20 in control logic), and the main bench does too, so the four survivors of 1.1 are closed. The figures of the 1.2 column come from run 029 (runs/029-release-1.2-tap-eco-retry.rst).
+
+![Routed layout of run 029, with the ECO's cells in black and its nets in red](runs/029-release-1.2-tap-eco-retry.png)
+
+To rebuild release 1.1, run `make signoff` in a checkout of this repository with an empty build folder: its flow inputs are those of commit 47241ec, and run 027 showed that this gives 1.1's final database bit for bit. The same `make signoff` then applies the ECO (`make tap_eco`, which needs only 1.1's final database), writes release 1.2's views (`make views-eco`) and signs it off with `signoff/hfe_eco.toml`, running every project check on both databases. The ECO alone, on an existing 1.1 database, is `make tap_eco`.
 
 ## Open items
 
-- Release 1.2 is not signed off: routing and DRC corner spacing, one slew and the nets_rerouted goal fail (run 028, signoff/pending).
+- Release 1.2 is not signed off: sign-off's routing check finds 493 corner-spacing markers and the DRC deck 209 corner-to-corner errors between the ECO's new wires and held ones (run 029, signoff/pending), after three routing attempts. The ECO's router cannot judge corner spacing against held special wires, and obstructions in their place exceed the machine's memory.
+- The bench of release 1.2 does not read the taps at their saturation bound, which no stimulus at the ports reaches.
+- Shift-mode hold at FF in release 1.2 is met by 1.7 ps (run 029).
 
 - The DRC deck ran on 62 of the die's 308 windows, as sign-off draws them.
 - The equivalence runs of the image canceller and the frequency detector against their 1.0 modules do not finish: the canceller's four sums and lag-0 correlation, and the detector's `square_i`, `fourth_i` and cross-sum stages stay undecided. Their arithmetic rests on module simulations against 1.0. The decimator's proof holds from any state in which the paired registers agree, such as the state after reset, not from an arbitrary power-up state.
