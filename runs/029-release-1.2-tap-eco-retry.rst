@@ -52,7 +52,14 @@ Sign-off
    OPEN  routing      fail rules/Corner_Spacing/M2: 126, M3: 362, M4: 5
    SIGNOFF FAIL hfe_eco (not signed off): 25 passed; failed: electrical, goals; open: routing, drc; not applicable: antenna, rebuilt, levels, faults, record
 
-The slew and the goal now pass, and their rows were removed. ``signoff run signoff/hfe_eco.toml --only electrical,goals --out build/signoff/hfe_eco_rows`` then judged the two classes without the rows (see below). Equiv, rtl, gatesim, bench, coverage (100% lines, 99.6% branches), mutants (30 of 30, 20 of 20 control), frozen (0 changes to ports, pins, pin order, outline, placement and clock tree), slack, clocks, crossings, power, ir and lvs pass.
+The slew and the goal now pass, and their rows were removed. ``signoff run signoff/hfe_eco.toml --only electrical,goals --out build/signoff/hfe_eco_rows`` then judged electrical without its row, and the goals with frozen and size beside them::
+
+   PASS  size         2 of 2 items passed, 81 s
+   PASS  frozen       7 of 7 items passed, 261 s
+   PASS  electrical   13 of 13 items passed, 332 s
+   ERROR goals        5 of 8 items passed, 0 s
+
+   The goals of the frozen and size figures (cells_added, cells_removed, cells_moved, nets_rerouted, synth_cells) passed; the three errors are goals on figures of checks that this partial run did not make (bench throughput and latency, die area), which the full run had judged as passing. Equiv, rtl, gatesim, bench, coverage (100% lines, 99.6% branches), mutants (30 of 30, 20 of 20 control), frozen (0 changes to ports, pins, pin order, outline, placement and clock tree), slack, clocks, crossings, power, ir and lvs pass.
 
 .. list-table::
    :header-rows: 1
