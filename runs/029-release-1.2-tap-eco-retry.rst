@@ -59,7 +59,7 @@ The slew and the goal now pass, and their rows were removed. ``signoff run signo
    PASS  electrical   13 of 13 items passed, 332 s
    ERROR goals        5 of 8 items passed, 0 s
 
-   The goals of the frozen and size figures (cells_added, cells_removed, cells_moved, nets_rerouted, synth_cells) passed; the three errors are goals on figures of checks that this partial run did not make (bench throughput and latency, die area), which the full run had judged as passing. Equiv, rtl, gatesim, bench, coverage (100% lines, 99.6% branches), mutants (30 of 30, 20 of 20 control), frozen (0 changes to ports, pins, pin order, outline, placement and clock tree), slack, clocks, crossings, power, ir and lvs pass.
+The goals of the frozen and size figures (cells_added, cells_removed, cells_moved, nets_rerouted, synth_cells) passed; the three errors are goals on figures of checks that this partial run did not make (bench throughput and latency, die area), which the full run had judged as passing. Equiv, rtl, gatesim, bench, coverage (100% lines, 99.6% branches), mutants (30 of 30, 20 of 20 control), frozen (0 changes to ports, pins, pin order, outline, placement and clock tree), slack, clocks, crossings, power, ir and lvs pass.
 
 .. list-table::
    :header-rows: 1
