@@ -14,7 +14,8 @@ You create a model with a ``Config`` that gives the register values and the size
 
    config = model.Config(nco_freq=0x40000000, loop_enable=True, kp=14, ki=14, step=2, cancel_taps=1)
    trace = model.HfeModel(config).run(words, valid)
-   # trace["bb_x"], trace["bb_y"], trace["bb_valid"], trace["c"], trace["n"], trace["A"]
+   # trace["bb_x"], trace["bb_y"], trace["bb_valid"], trace["c"], trace["n"], trace["A"],
+   # trace["tap_x"], trace["tap_y"]
 
 .. list-table::
    :header-rows: 1
@@ -43,6 +44,8 @@ You create a model with a ``Config`` that gives the register values and the size
    * - detector
      - ``normalized``, or ``raw`` for the study below
      - ``normalized``
+
+Each entry of a trace is the value held in that cycle, before the cycle's edge. ``tap_words`` gives tap 0 of X and Y as the CANCEL_TAP_X and CANCEL_TAP_Y registers show it, with g_0's real part in bits 31:16 and its imaginary part in bits 15:0, and ``run`` records it as ``tap_x`` and ``tap_y``.
 
 The register values are constant for a whole run, as they are when firmware changes them only while RUN is 0. A stream should start with a few invalid cycles (``LEAD_IN``), as the FIFO gives after a reset, so that the lane multiples have loaded F before the first word.
 

@@ -254,6 +254,14 @@ class HfeModel:
         x, y = self.o
         return pack_bb(x), pack_bb(y), self.o_flag
 
+    def tap_words(self):
+        """Return tap 0 of X and Y as CANCEL_TAP_X and CANCEL_TAP_Y show it in this cycle."""
+        words = []
+        for G_k in self.G_k:
+            real, imag = G_k[0]
+            words.append((((real >> 12) & 0xFFFF) << 16) | ((imag >> 12) & 0xFFFF))
+        return tuple(words)
+
     def clock(self, word, valid):
         """Advance one clk_core cycle with FIFO word w[t] and flag v[t].
 
@@ -477,14 +485,17 @@ class HfeModel:
         n = np.zeros(count, dtype=np.int64)
         n_flag = np.zeros(count, dtype=bool)
         A = np.zeros(count, dtype=np.int64)
+        tap_x = np.zeros(count, dtype=np.int64)
+        tap_y = np.zeros(count, dtype=np.int64)
         for t in range(count):
             c[t] = self.c
             n[t] = self.n
             n_flag[t] = self.n_flag
             A[t] = self.A
+            tap_x[t], tap_y[t] = self.tap_words()
             bb_x[t], bb_y[t], bb_valid[t] = self.clock(int(words[t]), bool(valid[t]))
         return {"bb_x": bb_x, "bb_y": bb_y, "bb_valid": bb_valid,
-                "c": c, "n": n, "n_flag": n_flag, "A": A}
+                "c": c, "n": n, "n_flag": n_flag, "A": A, "tap_x": tap_x, "tap_y": tap_y}
 
 
 def selftest():

@@ -184,6 +184,11 @@ module hfe #(
   logic        cfg_core_in_reset;
   logic        cfg_core_ready;
   logic [31:0] cfg_freq_corr;
+
+  // The tap flops feed the register file's read multiplexer directly, because clk_cfg is
+  // clk_core divided by 2 with aligned rising edges, so the word is timed in one core period.
+  logic [31:0] x_tap;
+  logic [31:0] y_tap;
   logic        cfg_underflow_toggle;
 
   hfe_regs u_regs (
@@ -221,6 +226,8 @@ module hfe #(
     .core_in_reset      (cfg_core_in_reset),
     .core_ready         (cfg_core_ready),
     .freq_corr          (cfg_freq_corr),
+    .cancel_tap_x       (x_tap),
+    .cancel_tap_y       (y_tap),
     .overflow_toggle    (overflow_toggle),
     .underflow_toggle   (cfg_underflow_toggle)
   );
@@ -385,7 +392,8 @@ module hfe #(
     .in_valid   (x_dec_valid),
     .out_i      (x_out_i),
     .out_q      (x_out_q),
-    .out_valid  (x_out_valid)
+    .out_valid  (x_out_valid),
+    .tap        (x_tap)
   );
 
   // polarization Y datapath
@@ -434,7 +442,8 @@ module hfe #(
     .in_valid   (y_dec_valid),
     .out_i      (y_out_i),
     .out_q      (y_out_q),
-    .out_valid  ()
+    .out_valid  (),
+    .tap        (y_tap)
   );
 
   // frequency loop

@@ -13,7 +13,8 @@ module hfe_image_canceller #(
   input  logic        in_valid,
   output logic [19:0] out_i,
   output logic [19:0] out_q,
-  output logic        out_valid
+  output logic        out_valid,
+  output logic [31:0] tap
 );
 
   localparam int SUM_WIDTH = 27 + $clog2(2 * TAPS + 1);
@@ -178,6 +179,9 @@ module hfe_image_canceller #(
     assign tap_im[k] = accum_im[k][27:12];
   end
 
+  // show tap 0 to the register file
+  assign tap = {tap_re[0], tap_im[0]};
+
   // recode the taps once for both samples and both parts
   logic [7:0][2:0] digits_re [TAPS];
   logic [7:0][2:0] digits_im [TAPS];
@@ -329,8 +333,8 @@ module hfe_image_canceller #(
       step_update <= 1'b0;
     end else begin
       phase <= out_valid && !phase;
-      update <= out_valid && phase && (step_shift != '0);
-      step_update <= update;
+      update <= out_valid && phase;
+      step_update <= update && (step_shift != '0);
     end
   end
 

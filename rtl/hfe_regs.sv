@@ -45,6 +45,8 @@ module hfe_regs (
   input  logic        core_in_reset,
   input  logic        core_ready,
   input  logic [31:0] freq_corr,
+  input  logic [31:0] cancel_tap_x,
+  input  logic [31:0] cancel_tap_y,
   input  logic        overflow_toggle,
   input  logic        underflow_toggle
 );
@@ -64,6 +66,8 @@ module hfe_regs (
   localparam logic [11:0] SNAP_ADDR_OFFSET = 12'h034;
   localparam logic [11:0] SNAP_DATA_LO_OFFSET = 12'h038;
   localparam logic [11:0] SNAP_DATA_HI_OFFSET = 12'h03C;
+  localparam logic [11:0] CANCEL_TAP_X_OFFSET = 12'h040;
+  localparam logic [11:0] CANCEL_TAP_Y_OFFSET = 12'h044;
 
   localparam logic [31:0] ID_VALUE = 32'h4846_4531;
 
@@ -82,6 +86,8 @@ module hfe_regs (
   logic is_snap_addr;
   logic is_snap_data_lo;
   logic is_snap_data_hi;
+  logic is_cancel_tap_x;
+  logic is_cancel_tap_y;
   logic is_mapped;
 
   assign is_id = req_addr == ID_OFFSET;
@@ -98,11 +104,13 @@ module hfe_regs (
   assign is_snap_addr = req_addr == SNAP_ADDR_OFFSET;
   assign is_snap_data_lo = req_addr == SNAP_DATA_LO_OFFSET;
   assign is_snap_data_hi = req_addr == SNAP_DATA_HI_OFFSET;
+  assign is_cancel_tap_x = req_addr == CANCEL_TAP_X_OFFSET;
+  assign is_cancel_tap_y = req_addr == CANCEL_TAP_Y_OFFSET;
 
   assign is_mapped = is_id | is_control | is_nco_freq | is_loop_gain | is_cancel_step
                    | is_status | is_freq_corr | is_table_lanes | is_table_addr
                    | is_table_data | is_snap_control | is_snap_addr | is_snap_data_lo
-                   | is_snap_data_hi;
+                   | is_snap_data_hi | is_cancel_tap_x | is_cancel_tap_y;
 
   // classify the request
   logic write;
@@ -110,6 +118,7 @@ module hfe_regs (
   logic table_access;
   logic start_access;
   logic fetch_access;
+  logic tap_access;
   logic refuse;
   logic launch_table;
   logic launch_start;
@@ -121,9 +130,10 @@ module hfe_regs (
   assign table_access = req_valid & is_table_data;
   assign start_access = write & is_snap_control;
   assign fetch_access = read & is_snap_data_lo;
+  assign tap_access = read & (is_cancel_tap_x | is_cancel_tap_y);
 
   assign refuse = ~is_mapped
-                | ((table_access | start_access | fetch_access) & ~core_ready)
+                | ((table_access | start_access | fetch_access | tap_access) & ~core_ready)
                 | (table_access & (table_lane_mask == 4'h0))
                 | (fetch_access & snap_busy);
 
@@ -209,6 +219,8 @@ module hfe_regs (
       SNAP_CONTROL_OFFSET: read_data[1:0] = {snap_full, snap_busy};
       SNAP_ADDR_OFFSET: read_data[9:0] = snap_addr;
       SNAP_DATA_HI_OFFSET: read_data = snap_high;
+      CANCEL_TAP_X_OFFSET: read_data = cancel_tap_x;
+      CANCEL_TAP_Y_OFFSET: read_data = cancel_tap_y;
       default: read_data = '0;
     endcase
   end

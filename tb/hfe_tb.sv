@@ -17,6 +17,8 @@ module hfe_tb;
   localparam logic [11:0] ADDR_SNAP_ADDR   = 12'h034;
   localparam logic [11:0] ADDR_SNAP_DATA_LO = 12'h038;
   localparam logic [11:0] ADDR_SNAP_DATA_HI = 12'h03C;
+  localparam logic [11:0] ADDR_CANCEL_TAP_X = 12'h040;
+  localparam logic [11:0] ADDR_CANCEL_TAP_Y = 12'h044;
 
   // name the register values
   localparam logic [31:0] ID_VALUE = 32'h4846_4531;
@@ -62,6 +64,13 @@ module hfe_tb;
   localparam int DISTURBANCE = 16;
   localparam int WATCHDOG_CYCLES = 600000;
   localparam int AXI_TIMEOUT = 4000;
+
+  // A plain read loads its data at the clk_cfg edge one clk_cfg cycle before RVALID rises. A tap
+  // read returns the tap held in the core cycle that ends at that edge, and FREQ_CORR comes from a
+  // clk_cfg copy taken one clk_cfg edge before it.
+  localparam int TAP_LAG = 3;
+  localparam int FREQ_CORR_LAG = 5;
+  localparam int TAP_DISTINCT_READS = 40;
 
   // name the monitor modes
   localparam int CHECK_IGNORE = 0;
@@ -155,6 +164,7 @@ module hfe_tb;
   logic [111:0] stream_expected [STREAM_WORDS];
   logic [79:0]  stream_open [STREAM_WORDS];
   logic [31:0]  stream_config [10];
+  logic [63:0]  stream_taps [STREAM_WORDS];
 
   // keep the run settings
   string test;
@@ -224,6 +234,17 @@ module hfe_tb;
   bit    cfg_quiet_check = 1'b0;
   int    write_handshake_cycle = 0;
   int    response_cycle = 0;
+
+  // time the read responses
+  int    rvalid_rise_cycle = 0;
+  int    rvalid_rises = 0;
+  bit    rvalid_seen = 1'b0;
+
+  // count the tap reads
+  int    tap_reads = 0;
+  int    tap_early_distinct = 0;
+  int    tap_late_distinct = 0;
+  int    freq_corr_reads = 0;
 
   // shadow the table registers
   logic [31:0] table_shadow [4][256];
@@ -1100,6 +1121,7 @@ module hfe_tb;
     logic [31:0] value;
     power_on(256);
     start_stateless();
+    check_cancel_taps();
     learn_restart();
     run_plain_stream("full_scale");
     run_plain_stream("tap_digits");
@@ -1389,7 +1411,7 @@ module hfe_tb;
     start_stateless();
 
     // access unmapped addresses
-    unmapped = '{12'h01C, 12'h02C, 12'h040, 12'h800, 12'hFFC, 12'h00A, 12'h005};
+    unmapped = '{12'h01C, 12'h02C, 12'h048, 12'h800, 12'hFFC, 12'h00A, 12'h005};
     foreach (unmapped[index]) begin
       logic [11:0] address;
       address = unmapped[index];
@@ -1862,6 +1884,308 @@ module hfe_tb;
     wait_compared(100);
   endtask
 
+  // record the core cycle in which each read response rises
+  always @(negedge clk_core) begin
+    if (s_axi_rvalid === 1'b1 && !rvalid_seen) begin
+      rvalid_rise_cycle = core_cycle;
+      rvalid_rises = rvalid_rises + 1;
+    end
+    rvalid_seen = s_axi_rvalid === 1'b1;
+  end
+
+  // load the taps of a stream, one {CANCEL_TAP_Y, CANCEL_TAP_X} pair per word
+  task automatic load_taps(input string name);
+    foreach (stream_taps[index]) stream_taps[index] = '1;
+    $readmemh({cases, "/", name, "_cancel.hex"}, stream_taps);
+    if (stream_taps[stream_config[FIELD_WORDS] - 1] === '1) missing_vectors({name, "_cancel.hex"});
+  endtask
+
+  // find the stream word whose output the port shows in a core cycle
+  function automatic int stream_word_at(input int cycle);
+    return cycle - stream_first_cycle + FIRST_OUTPUT;
+  endfunction
+
+  function automatic logic [31:0] model_tap(input logic [11:0] addr, input int j);
+    logic [63:0] pair;
+    pair = stream_taps[j];
+    return (addr == ADDR_CANCEL_TAP_Y) ? pair[63:32] : pair[31:0];
+  endfunction
+
+  function automatic string tap_name(input logic [11:0] addr);
+    return (addr == ADDR_CANCEL_TAP_Y) ? "CANCEL_TAP_Y" : "CANCEL_TAP_X";
+  endfunction
+
+  // read a register and give the core cycle in which its RVALID rose
+  task automatic timed_read(input logic [11:0] addr, input int r_wait, output logic [31:0] value,
+                            output logic [1:0] resp, output int rise_cycle);
+    int rises;
+    rises = rvalid_rises;
+    axi_read_full(addr, r_wait, value, resp);
+    wait (rvalid_rises != rises);
+    rise_cycle = rvalid_rise_cycle;
+  endtask
+
+  // compare a tap read with the model's tap at the edge that loads the read data
+  task automatic check_tap(input logic [11:0] addr, input int r_wait);
+    logic [31:0] value;
+    logic [1:0] resp;
+    int rise_cycle;
+    int j;
+    timed_read(addr, r_wait, value, resp, rise_cycle);
+    j = stream_word_at(rise_cycle - TAP_LAG);
+    if (resp !== OKAY) fail($sformatf("%s read answered %b", tap_name(addr), resp));
+    if (j < 1 || j + 1 >= stream_config[FIELD_WORDS]) fail($sformatf("%s read at word %0d", tap_name(addr), j));
+    if (value !== model_tap(addr, j)) begin
+      fail($sformatf("%s reads %h, the model's tap at word %0d is %h (one core cycle earlier %h, later %h)",
+                     tap_name(addr), value, j, model_tap(addr, j), model_tap(addr, j - 1), model_tap(addr, j + 1)));
+    end
+
+    // count the reads that tell the edge from its neighbours
+    tap_reads++;
+    if (model_tap(addr, j - 1) !== model_tap(addr, j)) tap_early_distinct++;
+    if (model_tap(addr, j + 1) !== model_tap(addr, j)) tap_late_distinct++;
+  endtask
+
+  // compare a FREQ_CORR read with the model's c at the edge of its clk_cfg copy
+  task automatic check_freq_corr_edge();
+    logic [31:0] value;
+    logic [1:0] resp;
+    logic [111:0] expected;
+    int rise_cycle;
+    int j;
+    timed_read(ADDR_FREQ_CORR, -1, value, resp, rise_cycle);
+    j = stream_word_at(rise_cycle - FREQ_CORR_LAG);
+    expected = stream_expected[j];
+    if (resp !== OKAY || value !== expected[111:80]) begin
+      fail($sformatf("FREQ_CORR answered %b %h, the model's c at word %0d is %h", resp, value, j, expected[111:80]));
+    end
+    freq_corr_reads++;
+  endtask
+
+  // check that a write to a tap register answers OKAY
+  task automatic write_tap(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb);
+    logic [1:0] resp;
+    axi_write_full(addr, data, strb, 0, 0, -1, resp);
+    if (resp !== OKAY) fail($sformatf("write of %h to %s answered %b", data, tap_name(addr), resp));
+  endtask
+
+  // start a stream with its core reset taken a number of core cycles after a clk_cfg edge
+  task automatic start_stream_at(input string name, input int phase);
+    @(posedge clk_cfg);
+    core_cycles(phase);
+    start_stream(name);
+    load_taps(name);
+  endtask
+
+  // wait for the first output of a stream
+  task automatic wait_stream_started();
+    int start;
+    start = core_cycle;
+    while (!stream_started) begin
+      @(posedge clk_core);
+      if (core_cycle - start > 2000) fail("the stream did not start");
+    end
+  endtask
+
+  // serve one access of the mid-traffic mix
+  task automatic mixed_access(input int round);
+    logic [31:0] value;
+    logic [1:0] resp;
+    logic [1:0] write_resp;
+    case (round % 8)
+      0: check_tap(ADDR_CANCEL_TAP_X, round % 3);
+      1: check_freq_corr_edge();
+      2: check_tap(ADDR_CANCEL_TAP_Y, -1);
+      3: expect_register(ADDR_STATUS, 32'h0, OVERFLOW | UNDERFLOW | CORE_RESET);
+      4: begin
+        write_tap(ADDR_CANCEL_TAP_X, 32'hFFFF_FFFF, 4'hF);
+        check_tap(ADDR_CANCEL_TAP_X, -1);
+      end
+      5: begin
+        fork
+          axi_write_full(ADDR_SNAP_ADDR, round, 4'hF, 0, 10, -1, write_resp);
+          begin
+            cfg_cycles(2);
+            check_tap(ADDR_CANCEL_TAP_Y, 1);
+          end
+        join
+        if (write_resp !== OKAY) fail("SNAP_ADDR write beside a tap read");
+        expect_register(ADDR_SNAP_ADDR, round, 32'h3FF);
+      end
+      6: begin
+        fork
+          write_tap(ADDR_CANCEL_TAP_Y, 32'h0, 4'hF);
+          check_tap(ADDR_CANCEL_TAP_Y, -1);
+        join
+      end
+      7: begin
+        expect_register(ADDR_LOOP_GAIN, stream_config[FIELD_LOOP_GAIN]);
+        check_tap(ADDR_CANCEL_TAP_X, -1);
+      end
+    endcase
+  endtask
+
+  // read the taps until the compared part of the stream ends
+  task automatic follow_taps(input bit mixed);
+    int round;
+    wait_stream_started();
+    round = 0;
+    while (stream_j + 24 < stream_config[FIELD_COMPARE]) begin
+      if (mixed) begin
+        mixed_access(round);
+      end else begin
+        check_tap(ADDR_CANCEL_TAP_X, -1);
+        check_tap(ADDR_CANCEL_TAP_Y, -1);
+      end
+      round++;
+    end
+    wait_stream_done(2000);
+    note($sformatf("stream done: %0d outputs compared, %0d tap reads and %0d FREQ_CORR reads matched the model",
+                   compared, tap_reads, freq_corr_reads));
+  endtask
+
+  // freeze the taps with CANCEL_STEP 0 and find the frozen pair among the model's taps
+  task automatic freeze_taps(output logic [31:0] frozen_x, output logic [31:0] frozen_y);
+    logic [31:0] value_x;
+    logic [31:0] value_y;
+    int first_j;
+    int last_j;
+    bit found;
+    write_register(ADDR_CANCEL_STEP, 32'h0);
+    first_j = stream_word_at(write_handshake_cycle) - 4;
+    last_j = stream_word_at(response_cycle) + 8;
+    core_cycles(8);
+    read_register(ADDR_CANCEL_TAP_X, frozen_x);
+    read_register(ADDR_CANCEL_TAP_Y, frozen_y);
+    found = 1'b0;
+    for (int j = first_j; j <= last_j; j++) begin
+      if (model_tap(ADDR_CANCEL_TAP_X, j) === frozen_x && model_tap(ADDR_CANCEL_TAP_Y, j) === frozen_y) begin
+        found = 1'b1;
+      end
+    end
+    if (!found) begin
+      fail($sformatf("taps froze at X %h Y %h, not a model pair of words %0d to %0d", frozen_x, frozen_y,
+                     first_j, last_j));
+    end
+
+    // The model keeps adapting, so a tap that did not freeze would leave the frozen pair.
+    if (model_tap(ADDR_CANCEL_TAP_X, last_j + 16) === frozen_x) fail("the model's X tap does not move after the freeze");
+    repeat (24) begin
+      core_cycles(30);
+      read_register(ADDR_CANCEL_TAP_X, value_x);
+      read_register(ADDR_CANCEL_TAP_Y, value_y);
+      if (value_x !== frozen_x || value_y !== frozen_y) begin
+        fail($sformatf("frozen taps X %h Y %h read as X %h Y %h", frozen_x, frozen_y, value_x, value_y));
+      end
+    end
+    note($sformatf("CANCEL_STEP 0 froze the taps at X %h Y %h between words %0d and %0d", frozen_x, frozen_y,
+                   first_j, last_j));
+  endtask
+
+  // reset clk_core logic alone, then read a tap in the first clk_cfg cycle after the reset
+  task automatic reset_core_taps(input logic [11:0] first);
+    logic [11:0] other;
+    logic [31:0] value;
+    logic [1:0] resp;
+    other = (first == ADDR_CANCEL_TAP_X) ? ADDR_CANCEL_TAP_Y : ADDR_CANCEL_TAP_X;
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    core_cycles(8);
+    check_mode = CHECK_IDLE;
+    expect_register(ADDR_STATUS, CORE_RESET, CORE_RESET);
+
+    // refuse tap reads and accept tap writes during the reset
+    for (int index = 0; index < 2; index++) begin
+      logic [11:0] address;
+      address = index ? other : first;
+      axi_read_full(address, -1, value, resp);
+      if (resp !== SLVERR || value !== 32'h0) begin
+        fail($sformatf("%s read during a core reset answered %b %h", tap_name(address), resp, value));
+      end
+      write_tap(address, 32'hA5A5_5A5A, 4'hF);
+    end
+    expect_register(ADDR_CANCEL_STEP, 32'h0);
+    expect_register(ADDR_NCO_FREQ, stream_config[FIELD_NCO_FREQ]);
+    core_cycles(8);
+
+    // release the core and read at once
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    check_mode = CHECK_IGNORE;
+    @(posedge clk_cfg);
+    axi_read_full(first, -1, value, resp);
+    if (resp !== OKAY || value !== 32'h0) begin
+      fail($sformatf("%s read in the first clk_cfg cycle after a core reset answered %b %h", tap_name(first),
+                     resp, value));
+    end
+    axi_read_full(other, -1, value, resp);
+    if (resp !== OKAY || value !== 32'h0) fail($sformatf("%s read after a core reset answered %b %h",
+                                                         tap_name(other), resp, value));
+    note($sformatf("core reset: tap reads refused with SLVERR and data 0, %s served in the first clk_cfg cycle after it",
+                   tap_name(first)));
+  endtask
+
+  // Start from the stateless stream with all 256 table entries loaded, because the tap stream runs the loop.
+  // The checks end on the stateless stream again, so they can open any run that starts that way.
+  task automatic check_cancel_taps();
+    logic [31:0] frozen_x;
+    logic [31:0] frozen_y;
+
+    // read the reset taps with CANCEL_STEP 0 while data flows
+    repeat (4) begin
+      expect_register(ADDR_CANCEL_TAP_X, 32'h0);
+      core_cycles(37);
+      expect_register(ADDR_CANCEL_TAP_Y, 32'h0);
+    end
+    note("taps read 0 with CANCEL_STEP 0 while data flows");
+    learn_restart();
+
+    // read the adapting taps, then again with the reset released one core cycle later
+    start_stream_at("taps", 0);
+    follow_taps(1'b0);
+    start_stream_at("taps", 1);
+    follow_taps(1'b1);
+    note($sformatf("%0d tap reads: %0d differ from the tap one core cycle earlier, %0d from the one after",
+                   tap_reads, tap_early_distinct, tap_late_distinct));
+    if (tap_early_distinct < TAP_DISTINCT_READS || tap_late_distinct < TAP_DISTINCT_READS) begin
+      fail("too few tap reads tell the sampling edge from its neighbours");
+    end
+
+    // freeze the taps and write both registers
+    freeze_taps(frozen_x, frozen_y);
+    write_tap(ADDR_CANCEL_TAP_X, ~frozen_x, 4'hF);
+    write_tap(ADDR_CANCEL_TAP_Y, ~frozen_y, 4'hF);
+    write_tap(ADDR_CANCEL_TAP_X, 32'h0000_0001, 4'b0001);
+    expect_register(ADDR_CANCEL_TAP_X, frozen_x);
+    expect_register(ADDR_CANCEL_TAP_Y, frozen_y);
+    expect_register(ADDR_ID, ID_VALUE);
+    expect_register(ADDR_CONTROL, stream_config[FIELD_CONTROL]);
+    expect_register(ADDR_NCO_FREQ, stream_config[FIELD_NCO_FREQ]);
+    expect_register(ADDR_LOOP_GAIN, stream_config[FIELD_LOOP_GAIN]);
+    expect_register(ADDR_CANCEL_STEP, 32'h0);
+    expect_register(ADDR_TABLE_LANES, 32'hF);
+    note("writes to the tap registers answer OKAY and change nothing");
+
+    // reset clk_core logic alone twice, reading each tap first after one of the resets
+    reset_core_taps(ADDR_CANCEL_TAP_X);
+    reset_core_taps(ADDR_CANCEL_TAP_Y);
+    core_cycles(200);
+    expect_register(ADDR_CANCEL_TAP_X, 32'h0);
+    expect_register(ADDR_CANCEL_TAP_Y, 32'h0);
+    expect_no_fault();
+    note("taps read 0 from the first clk_cfg cycle after a core reset, and stay 0 with CANCEL_STEP 0");
+
+    // return to the stateless stream for whatever follows
+    restart_stateless();
+  endtask
+
+  // run the canceller tap registers
+  task automatic run_cancel_taps();
+    power_on(256);
+    start_stateless();
+    check_cancel_taps();
+  endtask
+
   // stop a run that hangs
   initial begin
     wait (period_ns > 0.0);
@@ -1925,6 +2249,7 @@ module hfe_tb;
       "reset_adc": run_reset_adc();
       "reset_core": run_reset_core();
       "reset_cfg": run_reset_cfg();
+      "cancel_taps": run_cancel_taps();
       "directed": run_directed();
       default: fail($sformatf("unknown test %s", test));
     endcase

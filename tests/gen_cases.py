@@ -27,6 +27,9 @@ SETTLED = 40
 
 TOLERANCE_HZ = 2e6
 
+TAP_WORDS = 3200
+TAP_COMPARE = 3000
+
 CONTROL_RUN = 1
 CONTROL_LOOP = 2
 
@@ -250,6 +253,35 @@ def directed_case(arguments):
     return name, words, outputs, settings
 
 
+def taps_case(arguments):
+    """Stream a tone with the loop and the canceller on, and give both taps for each word."""
+    config, stimulus, compare = arguments
+    words = [int(w) for w in hfe_signal.generate(stimulus)]
+    lead = model.LEAD_IN
+    stream = [0] * lead + words + [0] * 12
+    valid = [False] * lead + [True] * len(words) + [False] * 12
+    trace = model.HfeModel(config).run(stream, valid)
+    outputs = []
+    taps = []
+    for j in range(len(words)):
+        cycle = lead + j + model.PORT_DELAY
+        if j >= FIRST and j < compare and not trace["bb_valid"][cycle]:
+            raise RuntimeError(f"model output of word {j} is not valid")
+        outputs.append((port_word(trace["bb_x"][cycle], trace["bb_y"][cycle]), int(trace["c"][cycle])))
+        taps.append((int(trace["tap_y"][cycle]) << 32) | int(trace["tap_x"][cycle]))
+
+    # check that the taps move between reads
+    changes = sum(1 for j in range(1, len(taps)) if taps[j] != taps[j - 1])
+    print(f"taps: {len(words)} words, {compare} compared, tap 0 changes in {changes} cycles, "
+          f"last X {taps[-1] & 0xFFFFFFFF:08x} Y {taps[-1] >> 32:08x}", flush=True)
+    if changes < len(words) // 4:
+        raise RuntimeError("taps: the canceller taps barely move")
+    settings = [len(words), compare, config.nco_freq, loop_gain(config.kp, config.ki), config.step,
+                CONTROL_RUN | CONTROL_LOOP, hfe_signal.offset_word(stimulus.if_offset_hz),
+                hfe_signal.offset_word(TOLERANCE_HZ), 0, 0]
+    return words, outputs[:compare], taps, settings
+
+
 def write_stream(name, words, outputs, settings):
     write_hex(f"{name}_words.hex", words, 16)
     write_hex(f"{name}_expected.hex", [(c & 0xFFFFFFFF) << 80 | port for port, c in outputs], 28)
@@ -305,6 +337,13 @@ def main():
         pending_directed = pool.map_async(directed_case, directed)
         pending_latency = [pool.apply_async(latency_case, ((amplitude, taps),)) for amplitude in (120.0, 115.0)]
 
+        # adapt the taps on a clean tone, turned by a phase step halfway
+        tap_stimulus = hfe_signal.Stimulus(words=TAP_WORDS, level_db=3.0, tone=True, if_offset_hz=6e6,
+                                           snr_db=None, phase_steps=[(4 * TAP_WORDS // 2, 2.0)], seed=41)
+        tap_config = model.Config(nco_freq=RECOMMENDED["nco_freq"], loop_enable=True, kp=RECOMMENDED["kp"],
+                                  ki=RECOMMENDED["ki"], step=1, cancel_taps=taps)
+        pending_taps = pool.apply_async(taps_case, ((tap_config, tap_stimulus, TAP_COMPARE),))
+
         write_hex("stateless_words.hex", words, 16)
         write_hex("stateless_expected.hex", pending_stateless.get(), 20)
         write_hex("phased_words.hex", phased_words, 16)
@@ -316,6 +355,9 @@ def main():
             name = f"latency{index}"
             write_stream(name, latency_words, closed_outputs, settings)
             write_hex(f"{name}_open.hex", [port for port, _ in open_outputs], 20)
+        tap_words, tap_outputs, tap_values, settings = pending_taps.get()
+        write_stream("taps", tap_words, tap_outputs, settings)
+        write_hex("taps_cancel.hex", tap_values, 16)
 
     total = sum(os.path.getsize(os.path.join(CASES, name)) for name in os.listdir(CASES))
     print(f"tests/cases holds {total / 1e6:.2f} MB")

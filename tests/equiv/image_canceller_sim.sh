@@ -28,6 +28,18 @@ git show 9e9d2d9:rtl/hfe_image_canceller.sv \
   | sed 's/^module hfe_image_canceller /module hfe_image_canceller_v10 /' > "$work/reference.sv"
 cp rtl/hfe_image_canceller.sv "$work/unit.sv"
 
+# give the 1.0 module the update gating of the specification, which the unit has: the STEP
+# held in the cycle of the shift gates the tap update, not the STEP of the cycle before
+gating_old="      update <= out_valid \&\& phase \&\& (step_shift != '0);"
+if [ "$(grep -cxF "      update <= out_valid && phase && (step_shift != '0);" "$work/reference.sv")" != 1 ] \
+  || [ "$(grep -cxF "      step_update <= update;" "$work/reference.sv")" != 1 ]; then
+  echo "FAIL: the update gating of release 1.0 is not where expected"
+  exit 1
+fi
+sed -i -e "s/^$gating_old\$/      update <= out_valid \&\& phase;/" \
+  -e "s/^      step_update <= update;\$/      step_update <= update \&\& (step_shift != '0);/" "$work/reference.sv"
+echo "gave the 1.0 module the update gating of the specification"
+
 # plant the fault in the rounding half
 if [ $fault = 1 ]; then
   rounding="(SUM_WIDTH'(1) << 16) - (SUM_WIDTH'(1) << 26)"
