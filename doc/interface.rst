@@ -72,7 +72,7 @@ bb_valid is high in every cycle once the block runs. It is low from any reset of
 Registers
 ---------
 
-Registers are 32 bits wide at word addresses. Fields not listed read as 0 and ignore writes. Byte strobes are honoured on the read-write registers. The command registers (TABLE_DATA, SNAP_CONTROL) act on any write, whatever its strobes.
+Registers are 32 bits wide at word addresses. Fields not listed read as 0 and ignore writes. Byte strobes are honoured on the read-write registers. The command registers (TABLE_DATA, SNAP_CONTROL) act on any write, whatever its strobes. A TABLE_DATA write stores all 32 bits whatever its strobes.
 
 .. list-table::
    :header-rows: 1
@@ -188,7 +188,7 @@ The table below counts from the clk_cfg edge H that completes an access's handsh
      - u+1 (5 core cycles)
    * - table word read out for the host, lane cosine and sine held
      - u+2 (6 core cycles)
-   * - BVALID or RVALID for a plain register, SNAP_DATA_HI or an immediate SLVERR
+   * - BVALID or RVALID for a plain register, a SNAP_CONTROL write without bit 0, SNAP_DATA_HI, or an SLVERR for an unused address, an empty lane mask, a readout while a capture runs or an access that needs clk_core logic while it is in reset
      - 2 clk_cfg cycles
    * - BVALID for a SNAP_CONTROL start, RVALID for SNAP_DATA_LO
      - 5 clk_cfg cycles
@@ -232,7 +232,7 @@ Responses
 Ordering
 --------
 
-The slave serves one access at a time. AW and W are accepted independently, in either order or together, and the write is performed once both are held. If a read address and a complete write are both waiting in the same cycle, the write is served first. A read is served while a write waits for its other half (an AW without its W, or a W without its AW). The next AW, W or AR is accepted only after the previous response has been accepted by the master (BVALID with BREADY, or RVALID with RREADY).
+The slave serves one access at a time. AW and W are accepted independently, in either order or together, and the write is performed once both are held. If a read address and a complete write are both waiting in the same cycle, the write is served first. A read is served while a write waits for its other half (an AW without its W, or a W without its AW). The next AW, W or AR is accepted only after the previous response has been accepted by the master (BVALID with BREADY, or RVALID with RREADY). An AR may be accepted in the same edge as the last half of a write. The write is still served first.
 
 Reads and writes of one register therefore never overlap. A read of a plain read-write register that is served after a write to it returns the written value. This does not hold for TABLE_DATA (the address increments), STATUS (its bits clear on a write of 1) or SNAP_CONTROL (a write is a command). A read of TABLE_DATA or SNAP_DATA_LO waits for the core and takes more cycles than a read of a plain register.
 
@@ -245,7 +245,7 @@ Meeting requests
    * - Requests that meet
      - Outcome
    * - a table write or readback while the datapath runs
-     - the access takes the lane's table port for one core cycle, and that lane repeats its previous cosine and sine in the cycle whose read belongs to the host. With CANCEL_STEP at 0 and the loop disabled, only the baseband samples in the window given under Timing of host accesses change. With adaptation or the loop on, the disturbance also reaches the taps or the loop and every later sample can differ
+     - the access takes the table port of every lane in the mask for one core cycle, a readback too, and each of those lanes repeats its previous cosine and sine in the cycle whose read belongs to the host. With CANCEL_STEP at 0 and the loop disabled, only the baseband samples in the window given under Timing of host accesses change. With adaptation or the loop on, the disturbance also reaches the taps or the loop and every later sample can differ
    * - back-to-back table accesses
      - each access is performed exactly once, in order, whatever its distance to the previous one
    * - a snapshot start while a capture runs
@@ -268,5 +268,7 @@ Meeting requests
      - served normally. A request that the core cannot take yet waits until it can
    * - rst_adc_n while the datapath runs
      - bb_valid falls. The registers, taps and loop keep their values, and no FIFO fault is flagged
-   * - a FIFO restart (a reset of either side, an overflow or an underflow) while a snapshot capture runs
+   * - a FIFO restart (a reset of clk_adc logic, an overflow or an underflow) while a snapshot capture runs
      - the capture starts again at word 0, so the stored words always come from one unbroken run of the FIFO
+   * - rst_core_n while a capture runs
+     - the capture ends, and BUSY and FULL read 0

@@ -157,7 +157,7 @@ The taps adapt blind, driving the pseudo-covariance E[o[n] o[n-k]] to zero for l
 - ``e_k >> STEP``, registered in cycle t+2 with the STEP held in cycle t+1;
 - ``G_k = sat28(G_k - (e_k >> STEP))``, held from cycle t+3, for the real and imaginary parts.
 
-The update happens only when STEP (the CANCEL_STEP register) is not zero and the output flags of cycles t and t-1 are both high. This uses one output sample in four. The update loop is a delayed LMS and does not close in one cycle.
+The update happens only when the STEP held in cycle t+1 is not zero and the output flags of cycles t and t-1 are both high. This uses one output sample in four. The update loop is a delayed LMS and does not close in one cycle.
 
 Frequency detector
 ~~~~~~~~~~~~~~~~~~
@@ -494,7 +494,7 @@ A reset of one domain leaves the other domains running:
    * - rst_core_n
      - The core pipeline, NCO phase, taps, loop integrator, power average, snapshot control and the bridge's core side return to their reset values. The FIFO restarts as after rst_adc_n. The register file keeps its contents, and a host access that needs clk_core logic ends with SLVERR while the core is in reset.
    * - rst_cfg_n
-     - The register file returns to its reset values. RUN falls, so bb_valid falls and the canceller taps freeze. LOOP_ENABLE falls, so the loop integrator and the correction clear, and NCO_FREQ returns to 0. The block stays in this state until firmware has restored the configuration and set RUN again. The AXI ready outputs are low while clk_cfg logic is in reset.
+     - The register file returns to its reset values. RUN falls, so bb_valid falls and the canceller taps freeze. LOOP_ENABLE falls, so the loop integrator and the correction clear, and NCO_FREQ returns to 0. The block stays in this state until firmware has restored the configuration and set RUN again. The AXI ready outputs are low while clk_cfg logic is in reset. A capture continues, and SNAP_BUSY and SNAP_FULL keep showing it.
 
 The FIFO is one reset unit. Its read side owns the restart. It raises a clear request to the write side, which holds its pointer at zero and answers with an acknowledge. The read side clears its own pointer, waits for the acknowledge to rise and fall through its synchronizer, and only then waits for its start level. A write side with a stopped clock never acknowledges, so a paused clk_adc cannot replay old words.
 
@@ -541,14 +541,14 @@ Release 1.2: canceller taps
 
 Release 1.1 lets firmware freeze the image canceller (CANCEL_STEP = 0) but not read it. The loop's state can be read through FREQ_CORR, while the canceller's tap cannot, so firmware can tell neither a converged canceller from one at its reset value nor report the IQ imbalance that the tap estimates. Release 1.2 adds two read-only registers, CANCEL_TAP_X at 0x040 and CANCEL_TAP_Y at 0x044, each holding tap 0 of its polarization (real part in bits 31:16, imaginary part in bits 15:0, bits 27:12 of the accumulators). The interface document gives their fields, responses and sampling edge.
 
-No flop is added. The tap flops feed the register file's read multiplexer, which feeds the existing read data register, so the scan chains and the clock trees stay as they are. Because clk_cfg is synchronous to clk_core with aligned rising edges, the 32 bits are captured at one clk_cfg edge on a path timed in one core period, and the word is coherent. The tap is taken at the edge that loads the read data, one clk_cfg cycle (two core edges) later than the FREQ_CORR copy of the same read, which the bench measures. The two offsets join the mapped set, so the response's error bit changes with the read data. A tap read while clk_core logic is in reset is refused, as TABLE_DATA is, because the logic behind it is in reset.
+No flop is added. The tap flops feed the register file's read multiplexer, which feeds the existing read data register. Because clk_cfg is synchronous to clk_core with aligned rising edges, the 32 bits are captured at one clk_cfg edge on a path timed in one core period, and the word is coherent. The tap is taken at the edge that loads the read data, one clk_cfg cycle (two core edges) later than the FREQ_CORR copy of the same read, which the bench measures. The two offsets join the mapped set, so the response's error bit changes with the read data. A tap read while clk_core logic is in reset is refused, as TABLE_DATA is, because the logic behind it is in reset.
 
-The change is made as an ECO on the signed-off database of release 1.1, whose RTL and flow scripts stay as they are, so that make still rebuilds that database bit for bit. The RTL change (the canceller's tap output, the top's wiring and the register file) and the test change (the model's tap accessor and the bench runs that read both registers) are patches in ``eco/``, which make applies to a copy of the project. The flow chapter describes the ECO stage and its targets. The ECO has its own sign-off configuration, ``signoff/hfe_eco.toml``, with the limits of the block, a frozen table whose start is the 1.1 database, and goals on the cells added, removed and moved and the nets routed again. Release 1.1 remains the signed-off release until 1.2 passes.
+Release 1.2 is laid out anew from its RTL, with the outline, pins and macro places of release 1.1. Its RTL also makes the tap update follow the STEP rule of the Image canceller section, so that writing CANCEL_STEP 0 or resetting clk_cfg logic in any cycle leaves the taps where they are.
 
 Timing plan
 -----------
 
-Every register that meets a port sits next to its pins. The ADC capture registers are fed straight from the west pins and the canceller output registers drive the east pins, so the 425 ps output budget leaves 516 ps for the clock insertion, the clock-to-output delay and the wire. The ADC window opens 60 ps after the clk_adc pin, so every ADC input path must be longer than the clk_adc insertion at the fast corner minus 50 ps. That hold delay is expected on all 64 inputs and is the first user of the hold-buffer budget.
+Every register that meets a port sits next to its pins. The ADC capture registers are fed straight from the west pins and the canceller output registers drive the east pins, so the 425 ps output budget, counted from the mean register arrival, leaves 486 ps for the clock-to-output delay and the wire after the 30 ps setup uncertainty, and the top clocks the equalizer later by the block's insertion. The ADC window opens 60 ps after the clk_adc pin, so every ADC input path must be longer than the clk_adc insertion at the fast corner minus 50 ps. That hold delay is expected on all 64 inputs and is the first user of the hold-buffer budget.
 
 Clock trees target 40 ps of skew among registers and 300 ps of insertion in each domain, against limits of 80 ps and 350 ps. The SRAM clock pins hang on the register tree, 0 to 30 ps early, so that the domain stays within 70 ps. The clk_cfg tree is balanced to the clk_core tree within 30 ps, because about 150 half-rate bits cross between them without an exception and any difference between the trees becomes hold padding at the fast corner. Hold buffers must stay under 8% of the standard-cell area. The expected users are the ADC inputs, the 464 SRAM inputs (50 ps of hold each), the AXI inputs and the shift paths at the fast corner.
 
