@@ -103,7 +103,7 @@ The specification written from the plan changed the architecture in places (a tw
      - The specification gave no floorplan, power grid or port timing. With 350 ps of insertion and 5% OCV the baseband output keeps about 119 ps for clock-to-output and the wire to the east pins, the ADC capture registers at the west edge need hold delay against a clock that enters at the south, and a clk_core tree 130 ps later than clk_cfg would need hold padding on about 150 half-rate bits.
      - serious
      - The floorplan and timing plan sections give the outline, the port register placement, latency caps at the port registers and a balance of the clk_cfg tree to the clk_core tree.
-     - CI floorplan check, port budget checks of sign-off, ``scripts/clock_report.sh`` on the tree and the routed design, hold repair of the clock tree stage
+     - CI floorplan check, port budget checks of sign-off, ``scripts/clock_report.sh`` on the tree and the routed design (clk_cfg within 30 ps of clk_core at SS, TT and FF), hold repair of the clock tree stage
    * - S2
      - The NCO phase is cleared while the FIFO is empty, so the first three words after a start all meet phase 0, and the first valid outputs use them.
      - minor
@@ -183,7 +183,7 @@ The specification written from the plan changed the architecture in places (a tw
      - The ECO copies the cone of one changed register, but rsp_error changes too, because the two new offsets join the mapped set. Every access of the new registers would then answer SLVERR, and equivalence would fail.
      - serious
      - The ECO script compares the 1.1 and patched netlists register by register and copies the cone of every register whose next state changed. It finds rsp_error and all 32 bits of rsp_rdata, and proves the other registers equal.
-     - bench runs of the patched copy on the ECO's final netlist (sign-off's gatesim of the ECO configuration), and its equiv and rtl checks
+     - bench runs on the final netlist of release 1.2, which is laid out from its RTL (sign-off's gatesim), and sign-off's equiv and rtl checks. The ECO of runs 028 and 029 found both registers
    * - E2
      - A tap read while clk_core logic is in reset would be answered OKAY with the reset value.
      - serious
@@ -198,9 +198,9 @@ The specification written from the plan changed the architecture in places (a tw
      - The Y tap nets run up to 245 um, and a cell goal taken from the synthesized cone leaves out their buffers.
      - minor
      - The ECO's goals come from a trial placement of the cones with their buffers, before any routing run.
-     - the goals of the ECO configuration, and the timing of the tap paths in its sign-off run
+     - the goals of the ECO configuration in runs 028 and 029. Release 1.2 is laid out anew, so the flow buffers the tap nets, and sign-off's electrical and slack checks judge them
    * - E5
      - A routing session from the final DEF would not see the reserved M7 bands, because the final stage writes its DEF without obstructions.
      - minor
      - The ECO writes its DEF from the edited database, which keeps the bands as obstructions, and its final step stops if they are missing.
-     - the band check of the floorplan script on the ECO's final database
+     - the band check of the floorplan script on the ECO's final database (runs 028 and 029). Release 1.2 is laid out anew and keeps the bands through the flow, as the CI floorplan check and the project's abstract check (``scripts/check_abstract.py``) show

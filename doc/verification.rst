@@ -263,7 +263,7 @@ With the loop locked on a tone, the blind update brings the canceller taps to ab
 Release 1.2: the tap registers
 ------------------------------
 
-Release 1.2 adds CANCEL_TAP_X and CANCEL_TAP_Y (see the interface chapter). Its RTL and bench are patches, ``eco/rtl.patch`` and ``eco/bench.patch``, which ``make eco-copy`` applies to a copy of the project in ``build/eco/project``. The bench patch adds the following, and sign-off's bench, coverage, mutants and gatesim checks of ``signoff/hfe_eco.toml`` run the copy's bench with it.
+Release 1.2 adds CANCEL_TAP_X and CANCEL_TAP_Y (see the interface chapter). The bench reads them as follows.
 
 - The model gives tap 0 of each canceller at every core cycle (``tap_words()``, traces ``tap_x`` and ``tap_y``), in the register format.
 - ``tests/gen_cases.py`` writes the ``taps_*`` vectors: 3,200 words of a clean tone with the loop and the canceller on (CANCEL_STEP 1), turned by a phase step halfway, with the expected outputs, FREQ_CORR and both taps for every word. The script stops if tap 0 changes in fewer than a quarter of the cycles.
@@ -308,7 +308,7 @@ Sign-off judges function, timing, layout and the decks. The targets that it does
      - Fails when
    * - ``scripts/clock_report.sh``
      - clock insertion from the port and skew over every sink of clk_adc, clk_core and clk_cfg (flops, latches and SRAM clock pins), the SRAM pins' offset from the mean register arrival, and clk_cfg against clk_core, at SS, TT and FF, one corner a session
-     - skew over 80 ps, insertion over 350 ps, an SRAM pin outside 0 to 30 ps early, clk_cfg more than 80 ps from clk_core, or a register or SRAM without a functional clock
+     - skew over 80 ps, insertion over 350 ps, an SRAM pin outside 0 to 30 ps early, a mean clk_cfg register arrival more than 30 ps from clk_core's, or a register or SRAM without a functional clock
    * - ``scripts/hold_tt.sh``
      - hold at TT in func and shift mode
      - any hold slack below 0
@@ -330,4 +330,4 @@ Sign-off judges function, timing, layout and the decks. The targets that it does
 
 A clock gate's own clock pin is a node of its tree ahead of its registers, so the clock script counts it but leaves it out of skew and insertion. Arrivals are taken midway between the early and late derates, as the port budgets are.
 
-Each script is seen to fail on a bad input. ``tests/measure_scripts_test.sh`` runs the measurement scripts on copies of a placed database with 10,000 added hold buffers, every RVT cell swapped to SLVT, one cell unplaced, an SRAM clock pin cut, and all hold buffers removed, and checks that each fails for its own reason. ``tests/scan_shift_test.sh`` runs the scan shift on a missing database, on a netlist with the scan inputs of two flops swapped, and on one with a scan enable tied low, and checks that each fails. Note that the scan shift cannot see two neighbours of one chain swapped, because the chain keeps its length and inversion count.
+Each script is seen to fail on a bad input. ``tests/measure_scripts_test.sh`` runs the measurement scripts on copies of a placed database with 10,000 added hold buffers, every RVT cell swapped to SLVT, one cell unplaced, an SRAM clock pin cut, the clk_cfg tree delayed by eight buffers at its root, and all hold buffers removed, and checks that each fails for its own reason. ``tests/scan_shift_test.sh`` runs the scan shift on a missing database, on a netlist with the scan inputs of two flops swapped, and on one with a scan enable tied low, and checks that each fails. Note that the scan shift cannot see two neighbours of one chain swapped, because the chain keeps its length and inversion count.

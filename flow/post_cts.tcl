@@ -262,16 +262,27 @@ foreach entry $::hfe_sram_clocks {
 }
 
 # Balance clk_cfg to clk_core
-# Paths between the two domains are timed as synchronous, so the earlier tree
-# gets buffers at its root until the mean arrivals lie within 15 ps.
+# Paths between the two domains are timed as synchronous, and the plan holds the
+# two trees within 30 ps of each other at every corner. The earlier tree gets
+# buffers at its root until the mean arrivals lie within 7 ps, about half the
+# delay that one root buffer adds (13.6 ps at SS in run 008), so that the routed
+# wires, which moved the gap by several ps in release 1.1, keep well inside the
+# plan. A buffer that turns the gap round ends the loop, so that the trees never
+# gain buffers in turn.
 set roots [dict create clk_core core_clock clk_cfg cfg_clock]
+set previous_early ""
 for { set step 0 } { $step < 16 } { incr step } {
   set gap [expr { [mean_register_arrival clk_core] - [mean_register_arrival clk_cfg] }]
   puts [format "post_cts: clk_core mean arrival minus clk_cfg %.1f ps" $gap]
-  if { abs($gap) < 15.0 } {
+  if { abs($gap) < 7.0 } {
     break
   }
   set early [expr { $gap > 0 ? "clk_cfg" : "clk_core" }]
+  if { $previous_early ne "" && $early ne $previous_early } {
+    puts "post_cts: the last balance buffer turned the gap round, so the trees stay as they are"
+    break
+  }
+  set previous_early $early
   set root_net [$block findNet [dict get $roots $early]]
   set driver [[$root_net getFirstOutput] getInst]
   set location [[$driver getBBox] xMin]

@@ -7,7 +7,7 @@ set sram_masters {fakeram7_256x32 fakeram_256x64}
 set skew_limit 80.0
 set insertion_limit 350.0
 set sram_early_limit 30.0
-set balance_limit 80.0
+set balance_limit 30.0
 set failures {}
 
 # time the design in func mode

@@ -59,6 +59,33 @@ switch $::env(BREAK_CASE) {
     set inst [$block findInst u_snapshot.u_bank_3.u_macro]
     [$inst findITerm clk] disconnect
   }
+  cfg_late {
+    # Delay the clk_cfg tree by a chain of buffers at its root. The chain drives every
+    # load of the root net, so every clk_cfg sink arrives later by the chain's delay.
+    set root [$block findNet cfg_clock]
+    set loads {}
+    foreach iterm [$root getITerms] {
+      if { [$iterm getIoType] eq "INPUT" } {
+        lappend loads $iterm
+      }
+    }
+    set box [[[$root getFirstOutput] getInst] getBBox]
+    set master [$db findMaster BUFx2_ASAP7_75t_L]
+    set net $root
+    for { set index 0 } { $index < 8 } { incr index } {
+      set buffer [odb::dbInst_create $block $master test_cfg_late_$index]
+      $buffer setLocation [$box xMin] [$box yMin]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      set net [odb::dbNet_create $block test_cfg_late_$index]
+      [$buffer findITerm Y] connect $net
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    puts "delayed [llength $loads] loads of cfg_clock by 8 buffers"
+  }
   no_hold_buffers {
     # Take out every hold buffer and join its output net to its input net. A chain of them
     # collapses one buffer at a time.
@@ -88,7 +115,7 @@ write_db $::env(BREAK_TARGET)
 EOF
 
 echo "measure_scripts_test: breaking copies"
-for case in slvt hold_pile unplaced clock_sink no_hold_buffers; do
+for case in slvt hold_pile unplaced clock_sink cfg_late no_hold_buffers; do
   if ! BREAK_SOURCE=$database BREAK_CASE=$case BREAK_TARGET=$scratch/$case.odb \
       openroad -no_splash -no_init -exit "$scratch/break.tcl" > "$scratch/break_$case.log" 2>&1 \
       || [ ! -f "$scratch/$case.odb" ]; then
@@ -96,7 +123,7 @@ for case in slvt hold_pile unplaced clock_sink no_hold_buffers; do
     tail -5 "$scratch/break_$case.log"
     exit 1
   fi
-  echo "measure_scripts_test: $case: $(grep -E '^(unplaced|removed)' "$scratch/break_$case.log" || echo written)"
+  echo "measure_scripts_test: $case: $(grep -E '^(unplaced|removed|delayed)' "$scratch/break_$case.log" || echo written)"
 done
 
 # run one measurement and keep its exit status beside its log
@@ -145,6 +172,7 @@ echo "measure_scripts_test: timing sessions started"
 run "$scratch/clock_base.log" clock_report "$database" corner=TT &
 run "$scratch/clock_sink.log" clock_report "$scratch/clock_sink.odb" corner=TT &
 wait
+run "$scratch/clock_late.log" clock_report "$scratch/cfg_late.odb" corner=TT
 echo "measure_scripts_test: clock reports done"
 run "$scratch/hold_base.log" hold_tt "$database" corner=TT mode=func &
 run "$scratch/hold_bypass.log" hold_tt "$scratch/no_hold_buffers.odb" corner=TT mode=func &
@@ -163,6 +191,13 @@ if grep -q "no functional clock" "$scratch/clock_base.log"; then
 fi
 expect "clock_report with an SRAM clock pin disconnected" FAIL "$scratch/clock_sink.log" "no functional clock"
 grep '^  no clock:' "$scratch/clock_sink.log" | head -3
+base_balance=$(sed -n 's/^clk_cfg - clk_core mean flop arrival: \(-\?[0-9.]*\) ps.*/\1/p' "$scratch/clock_base.log")
+if [ -z "$base_balance" ] || ! awk -v gap="$base_balance" 'BEGIN { exit !(gap <= 30 && gap >= -30) }'; then
+  echo "measure_scripts_test: the database's clk_cfg balance reads '${base_balance}', so the late clk_cfg case proves nothing"
+  status=1
+fi
+expect "clock_report with the clk_cfg tree delayed by 8 buffers" FAIL "$scratch/clock_late.log" "clk_cfg is"
+grep '^clk_cfg - clk_core' "$scratch/clock_late.log"
 
 # Hold at TT: without its hold buffers the design must miss hold at more endpoints.
 wait
