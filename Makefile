@@ -73,7 +73,7 @@ check_inputs = missing="$(filter-out $(wildcard $(1)),$(1))"; \
 	if [ -n "$$missing" ]; then echo "Missing flow inputs: $$missing"; exit 1; fi
 forget = rm -f $(foreach stage,$(1),$(STAMPS)/$(stage)-*)
 
-.PHONY: synth floorplan global_place place cts route eco final gds signoff own-checks views views-eco ci-flow ci xcheck equiv equiv-proof reports clean
+.PHONY: synth floorplan global_place place cts route eco final gds signoff own-checks views ci-flow ci xcheck equiv equiv-proof reports clean
 
 synth: $(STAMPS)/synth-$(SYNTH_HASH)
 floorplan: $(STAMPS)/floorplan-$(FLOORPLAN_HASH)
@@ -168,98 +168,20 @@ $(STAMPS)/final-$(FINAL_HASH): | $(STAMPS)/eco-$(ECO_HASH)
 
 gds: final
 
-# Release 1.2: the canceller tap registers, a functional ECO on release 1.1's final
-# database. The RTL and bench changes are patches in eco/, which are applied to a copy
-# of the project. The copy's own make synthesizes the patched RTL with the frozen
-# synthesis script. The ECO then copies the cones of the registers whose next state
-# changed into the database, places and repairs them with every start cell locked,
-# routes only the changed nets with every other wire held, and hands the result to
-# the flow's final stage in a variant of its own.
-ECO_COPY       := build/eco/project
-ECO_PATCHES    := eco/rtl.patch eco/bench.patch
-ECO_SYNTH      := $(ECO_COPY)/build/flow/results/asap7/hfe/base/1_2_yosys.v
-ECO_RESULTS    := $(WORK_HOME)/results/asap7/hfe/eco
-ORFS_ECO       := $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=eco,$(ORFS))
-TAP_ECO_INPUTS := flow/eco_cones.py flow/tap_eco.tcl flow/tap_eco_route.py flow/tap_eco_final.tcl eco/route_extra_nets.txt \
-	flow/eco_timing.tcl flow/clock_arrivals.tcl constraints/func.sdc constraints/shift.sdc $(ECO_PATCHES)
-TAP_ECO_HASH   := $(call stage_hash,$(FINAL_HASH),$(call section,ECO,),$(TAP_ECO_INPUTS))
-PLATFORM_LEF   := $(FLOW_HOME)/platforms/asap7/lef
-PLATFORM_LIB   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-
-.PHONY: eco-copy tap_eco
-tap_eco: $(STAMPS)/tap_eco-$(TAP_ECO_HASH)
-
-# Lay out the tracked files again and apply the patches. The copy is refreshed by
-# content, so that its own make redoes only what a patch changed.
-eco-copy:
-	@$(call check_inputs,$(ECO_PATCHES))
-	rm -rf build/eco/incoming
-	mkdir -p build/eco/incoming $(ECO_COPY)
-	git ls-files -z | tar --null -T - -c | tar -x -C build/eco/incoming
-	for patch in $(ECO_PATCHES); do \
-	  patch -p1 --batch --forward --no-backup-if-mismatch -d build/eco/incoming -i $(FLOW_ROOT)/$$patch \
-	    || { echo "eco: $$patch does not apply"; exit 1; }; \
-	done
-	if find build/eco/incoming -name '*.rej' | grep -q .; then echo "eco: rejected hunks"; exit 1; fi
-	rsync -rc --delete --exclude /build build/eco/incoming/ $(ECO_COPY)/
-	rm -rf build/eco/incoming
-	python3 flow/eco_design.py --copy $(ECO_COPY) --output build/eco/design.json
-
-$(STAMPS)/tap_eco-$(TAP_ECO_HASH): | $(STAMPS)/final-$(FINAL_HASH)
-	rm -f $(STAMPS)/tap_eco-*
-	$(MAKE) --no-print-directory eco-copy
-	$(MAKE) --no-print-directory -C $(ECO_COPY) synth
-	mkdir -p $(ECO_RESULTS)
-	python3 flow/eco_cones.py --prove --old $(RESULTS_DIR)/1_2_yosys.v --new $(ECO_SYNTH) \
-	  --lef '$(PLATFORM_LEF)/asap7sc7p5t_28_*_1x_220121a.lef' '$(PLATFORM_LEF)/asap7sc7p5t_DFF*.lef' \
-	    '$(PLATFORM_LEF)/asap7sc7p5t_DFHV2X.lef' '$(PLATFORM_LEF)/fakeram*.lef' \
-	  --lib '$(PLATFORM_LIB)/*_TT_nldm_2*.lib*' '$(PLATFORM_LIB)/fakeram*.lib' \
-	  --output $(ECO_RESULTS)/tap_eco_cones.json | tee $(ECO_RESULTS)/tap_eco_cones.log
-	cp $(RESULTS_DIR)/6_final.odb $(ECO_RESULTS)/5_9_start.odb
-	HFE_TAP_ECO_SPEF=$(RESULTS_DIR)/6_final.spef HFE_TAP_ECO_CONES=$(ECO_RESULTS)/tap_eco_cones.json \
-	  $(ORFS_ECO) run RUN_SCRIPT=$(FLOW_ROOT)/flow/tap_eco.tcl RUN_LOG_NAME_STEM=5_9_tap_eco
-	rm -f $(ECO_RESULTS)/tap_eco_extra_nets.txt
-	for attempt in 1 2 3; do \
-	  rm -f $(ECO_RESULTS)/tap_eco_route.status; \
-	  $(ORFS_ECO) run RUN_SCRIPT=$(FLOW_ROOT)/flow/tap_eco_route.py RUN_LOG_NAME_STEM=5_9_tap_eco_route_$$attempt; \
-	  result=$$(cat $(ECO_RESULTS)/tap_eco_route.status 2>/dev/null); \
-	  [ "$$result" = routed ] && break; \
-	  [ "$$result" = retry ] || { echo "eco: routing attempt $$attempt stopped ($$result)"; exit 1; }; \
-	done; \
-	[ "$$(cat $(ECO_RESULTS)/tap_eco_route.status)" = routed ] || { echo "eco: routing left violations after 3 attempts"; exit 1; }
-	$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_ROOT)/flow/tap_eco_final.tcl RUN_LOG_NAME_STEM=5_9_tap_eco_final
-	cp $(RESULTS_DIR)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(RESULTS_DIR)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ORFS_ECO) do-6_report do-gds
-	touch $@
-
-# Whole sign-off of both releases. Release 1.1's run goes side by side with its hand-off
-# views and project checks, and with the tap ECO of release 1.2, which needs only 1.1's
-# final database. Release 1.2's run then goes side by side with its own views and checks,
-# which also compare its abstract's pins with 1.1's. Everything runs, and any part that
-# fails fails the target. Each run writes its figures to runs/signoff.csv (--record). The
-# release runs are runs of their own (`signoff run signoff/NAME.toml --release`), once the
-# recorded figures are committed: sign-off refuses to record and release in one run.
+# Whole sign-off. The sign-off run goes side by side with the hand-off views and the
+# project checks, and any part that fails fails the target. The run writes its figures
+# to runs/signoff.csv (--record). The release run is a run of its own
+# (`signoff run signoff/hfe.toml --release`), once the recorded figures are committed:
+# sign-off refuses to record and release in one run.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?= --record
 signoff: final
-	mkdir -p build/signoff build/own_checks build/own_checks_eco build/eco; status=0; \
+	mkdir -p build/signoff build/own_checks; status=0; \
 	{ $(MAKE) --no-print-directory views > build/own_checks/views.txt 2>&1 || { echo "FAIL views (build/own_checks/views.txt)"; exit 1; }; \
 	  bash scripts/own_checks.sh; } > build/own_checks/summary.txt 2>&1 & own=$$!; \
-	$(MAKE) --no-print-directory tap_eco > build/eco/tap_eco.txt 2>&1 & eco=$$!; \
 	signoff run signoff/hfe.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) | tee build/signoff/hfe.txt || status=1; \
 	wait $$own || status=1; \
 	cat build/own_checks/summary.txt; \
-	if wait $$eco; then \
-	  { $(MAKE) --no-print-directory views-eco > build/own_checks_eco/views.txt 2>&1 || { echo "FAIL views (build/own_checks_eco/views.txt)"; exit 1; }; \
-	    bash scripts/own_checks.sh $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef build/own_checks_eco \
-	      $(VIEWS_ECO) build/scan_eco $(VIEWS)/hfe.lef; } > build/own_checks_eco/summary.txt 2>&1 & own_eco=$$!; \
-	  signoff run signoff/hfe_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) | tee build/signoff/hfe_eco.txt || status=1; \
-	  wait $$own_eco || status=1; \
-	  cat build/own_checks_eco/summary.txt; \
-	else \
-	  echo "FAIL tap_eco (build/eco/tap_eco.txt)"; tail -n 30 build/eco/tap_eco.txt; status=1; \
-	fi; \
 	exit $$status
 
 own-checks: views
@@ -270,11 +192,6 @@ own-checks: views
 VIEWS := build/views
 views: final
 	HFE_ORFS="$(ORFS)" HFE_RESULTS=$(RESULTS_DIR) HFE_VIEWS=$(VIEWS) bash scripts/views.sh
-
-# The same views of release 1.2, from the ECO's database
-VIEWS_ECO := build/views_eco
-views-eco: tap_eco
-	HFE_ORFS="$(ORFS_ECO)" HFE_RESULTS=$(ECO_RESULTS) HFE_VIEWS=$(VIEWS_ECO) bash scripts/views.sh
 
 # CI: the flow through global placement, then the placement checks
 ci-flow: global_place

@@ -195,7 +195,7 @@ Each functional clock gets a tree of its own behind its scan clock multiplexer, 
 - Leaves ``scan_en`` free (``unset_case_analysis``), so that the shift paths between scan flops get hold repair in this stage and the next. The written ``4_cts.sdc`` keeps it free, and sign-off's modes hold it at 0 or 1.
 - Buffers ``scan_en`` (``repair_design``), which was a constant in the placement repair. This runs ahead of the edits below, because after them it stopped on a pin that the timer still held for a removed cell (ORD-2018).
 - Gives each SRAM clock pin a buffer of its own, tapped from the clk_core tree beside a leaf buffer and placed at the macro's edge beside the clock pin, so that the wire from the tap carries only the buffer's input (run 021: driven into the SRAM pin, that wire left the snapshot banks 10 to 20 ps later against the registers at FF than at SS). Of the four leaf buffers nearest the pin that clock registers, the earliest is chosen. The new buffer is then timed on that leaf's input net and on the net one level up, in BUFx24, BUFx12, BUFx6f and BUFx4f, and on the upper net behind a BUFx2 or BUFx4f, at both corners against each corner's register mean. Each SRAM keeps the setting with the least time outside the window of 0 to 30 ps early summed over the corners, then the one nearest 15 ps early. A tree level is about 50 ps, too coarse for the window without the choice of drive and the chains.
-- Balances clk_cfg to clk_core. Paths between the two are timed as synchronous, so the earlier tree gets BUFx4f buffers at its root until the mean register arrivals lie within 15 ps.
+- Balances clk_cfg to clk_core. Paths between the two are timed as synchronous, and the plan holds the trees within 30 ps of each other at every corner. The earlier tree gets BUFx4f buffers at its root until the mean register arrivals lie within 7 ps at SS, about half the delay of one root buffer, so that the routed wires keep the gap well inside the plan. The loop also stops when a buffer turns the gap round, so that the trees never gain buffers in turn.
 - Balances clk_adc to clk_core in shift mode, where clk_scan drives every tree. A probe clock on clk_scan with scan_mode at 1 gives each domain's mean register arrival, and BUFx4f buffers go in ahead of the scan clock input of the clk_adc multiplexer until clk_adc lies within 10 ps of clk_core. The functional clk_adc path does not pass them. Without them the clk_adc tree arrived about 100 ps early, and every shift path from an ADC FIFO flop into clk_core missed hold (run 014).
 - Reorders every chain by clock leaf. Within each domain segment the flops of one leaf net follow each other, and the first and last flop keep their places, so the lockup latches and ports stay as stitched. Buffers left without a load are removed.
 - Allows the HB delay cells, which the platform bars with every ``*xp*`` cell, and repairs setup and hold at both corners with a setup margin of 30 ps and a hold margin of 20 ps. The detector's fourth-power paths lost 27 ps from the estimated wires of this stage to the extracted wires of the routed design (run 014).
@@ -225,24 +225,10 @@ With ``HFE_ECO_ROUTE=touched`` in the environment, ``flow/eco_route.tcl`` keeps 
 
 The final stage reads the ECO's result: it copies ``5_4_eco.odb`` over ``5_route.odb`` before the stock finishing steps, and its stamp follows the ECO stage's, so the GDS, the views and the sign-off run all read the repaired database. The router's own result stays in ``5_3_fillcell.odb``, which the ECO stage reads, so the ECO can run again without a new route.
 
-Functional ECO of release 1.2
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Scripts of the release 1.2 ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 adds the two tap registers of the specification as an ECO on release 1.1's final database, whose RTL and flow scripts stay as they are. ``make tap_eco`` runs it after the final stage, and ``make signoff`` runs it beside release 1.1's sign-off. The stage works as follows.
-
-#. ``make eco-copy`` lays the tracked files out again under ``build/eco/project`` and applies ``eco/rtl.patch`` and ``eco/bench.patch``. It stops if a patch does not apply. ``flow/eco_design.py`` writes ``build/eco/design.json``, which names the copy's files by their paths from the root, because sign-off reads a design's files from there, and points the bench at the copy's cases (``+cases``).
-#. The copy's own make synthesizes the patched RTL with the frozen synthesis script.
-#. ``flow/eco_cones.py`` compares the 1.1 netlist with the patched one register by register. Synthesis renames and restructures the units whose RTL did not change as well, so a structural comparison marks most registers. The script therefore simulates both netlists over biased random register states, proves the remaining registers equal with ``yosys-abc cec``, and replays each counterexample to find every register that it shows. It finds the 32 bits of ``u_regs.rsp_rdata`` and ``u_regs.rsp_error`` and proves the other 7,275 registers equal. It writes their fan-in cones without buffers and inverter pairs, and with LVT in place of SLVT, to ``tap_eco_cones.json``.
-#. ``flow/tap_eco.tcl`` times release 1.1's database as ``flow/eco.tcl`` does, copies the cones into it with registers matched by name, moves each changed register onto its new cone and removes the old gates that drive nothing, back through their inputs. The new cells start at the centre of their pins, and an inverter on a distant register's output at that register, so that the long tap nets follow it. They are legalized with every start cell locked. The start cells and nets are then held (dont_touch), the new nets get placement estimates while every other net keeps its extracted wires, and the stage repairs slew and capacitance, setup and hold in LVT and RVT only. Each changed register whose hold slack stays under 15 ps gets a buffer of its own. It writes the added and removed cells, the nets to route and ``5_9_tap_eco_place.def``, which keeps the reserved M7 bands as obstructions.
-#. ``flow/tap_eco_route.py`` reads that DEF in a session of its own. It also routes again every net whose M1 or M2 wires pass over a new cell, since held there they left the new cells' pins without access, and the nets that ``eco/route_extra_nets.txt`` names (six held nets that stood in violations of an earlier attempt of run 028). Every other net keeps its wires as special wires of a special net, with the router's patches read from the DEF, so that the router keeps them and routes around them. The script routes globally and in detail (at most 24 passes) and stops on any violation, naming the held nets in it for the next attempt; ``make tap_eco`` makes three attempts. It then splices the new wiring into the edited DEF.
-
-   The router does not judge corner spacing against special wires: run 028 ended with no router violation, and sign-off found 475 corner-spacing markers between new and held wires. A test on run 028's layout showed that the router's check (``drt::check_drc``) reports such a marker when the held wire is an obstruction, and not when it is a special wire. Two attempts with obstructions followed (run 029). With every held shape as an obstruction, the router needed 44 GB of the machine's 47 in its first pass and was stopped in its second. With only the held shapes within 1 um of the new nets' guides as obstructions (half of them), its violations fell from 12,908 to 92 and stayed there, most of them end-of-line keep-outs on M2, and ran out of memory at 48 GB. An obstruction is a rectangle of its own, so the ends of each piece count as line ends that the wire does not have. The stage therefore holds the other nets as special wires, and corner spacing stays open (see the README).
-#. ``flow/tap_eco_final.tcl`` reads the spliced DEF, checks placement, routing and the M7 bands, and writes ``6_1_fill.odb`` of the variant ``eco``. The stock final stage then writes ``6_final.odb``, the SPEF and the GDS in ``build/flow/results/asap7/hfe/eco``.
-
-The repair also limits the new nets to 100 um (``repair_design -max_wire_length``), so that the long tap nets get buffers. In run 028 the slew limit alone left an INVx2 on a 164 um net from the Y canceller, whose slew was 0.354 ns at SS once routed, against 0.32.
-
-The ECO's goals in ``signoff/hfe_eco.toml`` come from the stage's trial placement (the placed cones with their buffers and hold repair, before any routing run), with 10% in hand: the cells added and removed as placed, no start cell moved, and for nets_rerouted the nets to route, the nets over new cells or named for routing again, and the nets removed with the old cones. Run 028's goal left out the removed nets. Sign-off counted 2,666 rerouted nets there, 273 more than the 2,393 that the stage routed, while a comparison of the two DEFs found 1,548 nets with new wires, 747 new nets and 382 nets gone.
-
+``flow/eco_cones.py``, ``flow/eco_design.py``, ``flow/tap_eco.tcl``, ``flow/tap_eco_route.py``, ``flow/tap_eco_final.tcl`` and the files in ``eco/`` made the tap registers as a functional ECO on release 1.1's final database (runs 028 and 029). Release 1.2 is laid out from its RTL instead, so make and CI no longer run them. They run at commit e19a0bf (``make tap_eco``), whose flow chapter describes them.
 
 Reports
 -------

@@ -311,13 +311,13 @@ The margin scales with the period because the port budgets are shares of it. On 
 Release 1.2
 -----------
 
-Release 1.2 is release 1.1 with two read-only registers, CANCEL_TAP_X at 0x040 and CANCEL_TAP_Y at 0x044, made as a functional ECO on 1.1's routed database. The interface chapter specifies them. For the top and its firmware:
+Release 1.2 is release 1.1 with two read-only registers, CANCEL_TAP_X at 0x040 and CANCEL_TAP_Y at 0x044, and with the canceller's tap update gated by the STEP of the shift cycle. It is laid out anew from its RTL. The interface chapter specifies the registers. For the top and its firmware:
 
-- The ports, the outline, the pins and their order, the M7 bands and the clock trees are those of release 1.1. ``scripts/compare_pins.py`` compares the two abstracts pin by pin, and a top that holds 1.1's abstract takes 1.2's without a change of floorplan.
+- The ports, the outline, the pins and their order and the M7 bands are those of release 1.1, placed by the same floorplan scripts. The placement, the clock trees and the wiring are new, so the timing models and the abstract of release 1.2 replace 1.1's.
 - Each register gives tap 0 of its canceller, the real part in bits 31:16 and the imaginary part in bits 15:0, the 16-bit tap that the canceller multiplies by. At CANCEL_TAPS of 2 or 3 it still gives tap 0.
 - A read samples the tap at the clk_cfg edge that loads the read data. FREQ_CORR's clk_cfg copy is one clk_cfg cycle, two core edges, older than a tap read in the same cycle. With CANCEL_STEP 0 the taps are frozen, and two reads give a consistent pair.
 - While clk_core logic is in reset, a read of either register ends with SLVERR and data 0, as a TABLE_DATA access does. From the first clk_cfg cycle after the reset, both read 0 until the canceller adapts. A write to either answers OKAY and changes nothing, as a write to ID does.
-- ``make views-eco`` writes the hand-off views of release 1.2 to ``build/views_eco`` from the ECO's database in the same way as ``make views``, one session for each corner and mode.
+- A CANCEL_STEP write of 0, or a reset of clk_cfg logic, leaves the taps as they stand in whichever cycle it lands. In release 1.1 it could apply one last update without the step's shift, which moved tap 0 by up to about 30 LSB, so firmware that freezes the canceller and reads or relies on its taps needs release 1.2.
 
 Scan
 ----

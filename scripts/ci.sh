@@ -39,15 +39,7 @@ expect_failure() {
 signoff_partial() {
   local folder=$1
   shift
-  signoff_partial_of signoff/hfe.toml "$folder" "$@"
-}
-
-# the same for a configuration named first
-signoff_partial_of() {
-  local configuration=$1
-  local folder=$2
-  shift 2
-  signoff run "$configuration" "$@" --out "$folder" | tee "$folder.txt"
+  signoff run signoff/hfe.toml "$@" --out "$folder" | tee "$folder.txt"
   local status=${PIPESTATUS[0]}
   if [ "$status" -ne 0 ]; then
     return "$status"
@@ -86,11 +78,7 @@ step floorplan_fault bash tests/check_floorplan_test.sh "$(pwd)/$placed"
 step feed_points python3 scripts/feed_points.py
 step feed_points_fault bash tests/feed_points_test.sh
 
-# release 1.2: the patches apply to a copy, whose bench passes on the patched RTL
-step eco_copy make eco-copy
-step eco_function signoff_partial_of signoff/hfe_eco.toml "$out/eco_function" --only lock,design,bench
-
-# abstract pin comparison of the ECO's views, and its failing cases
+# abstract pin comparison, and its failing cases
 step compare_pins bash tests/compare_pins_test.sh
 
 echo "${passed} passed, ${failed} failed"
