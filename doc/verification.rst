@@ -267,7 +267,8 @@ Release 1.2 adds CANCEL_TAP_X and CANCEL_TAP_Y (see the interface chapter). The 
 
 - The model gives tap 0 of each canceller at every core cycle (``tap_words()``, traces ``tap_x`` and ``tap_y``), in the register format.
 - ``tests/gen_cases.py`` writes the ``taps_*`` vectors: 3,200 words of a clean tone with the loop and the canceller on (CANCEL_STEP 1), turned by a phase step halfway, with the expected outputs, FREQ_CORR and both taps for every word. The script stops if tap 0 changes in fewer than a quarter of the cycles.
-- The tap checks run at the start of the directed run (``+test=directed``), so that sign-off's limit of 12 runs holds. A run of their own (``+test=cancel_taps``) stays in the bench for debugging and is not in the design's list.
+- The tap checks run at the start of the directed run (``+test=directed``) and the freeze checks at its end, so that sign-off's limit of 12 runs holds. Runs of their own (``+test=cancel_taps`` and ``+test=freeze``) stay in the bench for debugging and are not in the design's list.
+- The freeze checks take their expectation from the STEP rule of the specification, since the model holds its registers constant for a run. With the update gated by the STEP of cycle t (release 1.1's RTL), the directed run fails at its first round whose updates fall on clk_cfg edges, where tap 0 of X moves from (0, 1) to (-10, 12), and the rst_cfg_n rounds alone fail the same way.
 
 .. list-table::
    :header-rows: 1
@@ -290,6 +291,10 @@ Release 1.2 adds CANCEL_TAP_X and CANCEL_TAP_Y (see the interface chapter). The 
      - Reads of both registers are answered SLVERR with data 0, and writes OKAY, while STATUS shows the core reset.
    * - First clk_cfg cycle after it
      - A read issued at the first clk_cfg edge after the reset ends is answered OKAY with 0, once for each register, and both still read 0 two hundred core cycles later with CANCEL_STEP 0.
+   * - Freeze by a CANCEL_STEP write
+     - At the end of the run, after a reset of every domain, QPSK at +3 dB with an image of 0.3 + 0.2j in X, the loop off and CANCEL_STEP 24. Sixteen rounds each restart the FIFO with an rst_adc_n pulse of 8 to 20 cycles, read both taps 30 to 60 core cycles after bb_valid returns, write CANCEL_STEP 0, and read again 10 and 74 core cycles later. At STEP 24 an update moves each part of tap 0 by 0 or +1, so each part may rise by at most 1 between the first two reads, and the last two must be equal. The bench names each round's update parity against clk_cfg from the core cycle in which bb_valid rises, and fails unless both parities occur (9 rounds and 7 in the sign-off run's seedless order).
+   * - Freeze by rst_cfg_n
+     - The same rounds with an rst_cfg_n pulse of 8 to 20 cycles in place of the write, so that STEP and RUN fall in one core cycle. CONTROL and CANCEL_STEP must read 0 afterwards, and the taps must hold as above. Both parities must occur.
 
 The saturation bound of the taps is not reached: with the loop locked on a tone, the blind update brings the taps to about 0.93 of full scale (see above), and no stimulus at the ports drives them further. The bound is therefore not read through the registers in any run, and this stays a weakness of the 1.2 bench. The canceller's module simulation reaches the bounds by loading taps near sqrt(2), but it does not read the registers.
 

@@ -82,6 +82,23 @@ module hfe_tb;
   localparam int SOURCE_STATELESS = 0;
   localparam int SOURCE_PHASED = 1;
   localparam int SOURCE_STREAM = 2;
+  localparam int SOURCE_IMAGE = 3;
+
+  // shape the image stimulus: QPSK at +3 dB, a symbol every four words, an image in X
+  localparam int IMAGE_WORDS = 4096;
+  localparam int SYMBOL_WORDS = 4;
+  localparam real IMAGE_AMPLITUDE = 142.0;
+  localparam real IMAGE_RE = 0.3;
+  localparam real IMAGE_IM = 0.2;
+  localparam real HALF_ROOT = 0.7071067811865476;
+  localparam int unsigned IMAGE_SEED = 32'h2F6B_91C5;
+
+  // set the freeze cases
+  localparam logic [31:0] FREEZE_STEP = 32'd24;
+  localparam int FREEZE_ROUNDS = 16;
+  localparam int ADAPT_POLL = 2000;
+  localparam int ADAPT_LIMIT = 60000;
+  localparam int FROZEN_WAIT = 64;
 
   // drive the clocks, resets and ports
   logic clk_core = 1'b0;
@@ -165,6 +182,7 @@ module hfe_tb;
   logic [79:0]  stream_open [STREAM_WORDS];
   logic [31:0]  stream_config [10];
   logic [63:0]  stream_taps [STREAM_WORDS];
+  logic [63:0]  image_words [IMAGE_WORDS];
 
   // keep the run settings
   string test;
@@ -246,6 +264,12 @@ module hfe_tb;
   int    tap_late_distinct = 0;
   int    freq_corr_reads = 0;
 
+  // time the rises and falls of bb_valid
+  int    bb_valid_rises = 0;
+  int    bb_valid_falls = 0;
+  bit    bb_valid_seen = 1'b0;
+  bit    rise_on_cfg_edge = 1'b0;
+
   // shadow the table registers
   logic [31:0] table_shadow [4][256];
   int    table_address = 0;
@@ -281,6 +305,9 @@ module hfe_tb;
     end
     if (source == SOURCE_STREAM && index >= stream_base && index < stream_base + stream_length) begin
       return stream_words[index - stream_base];
+    end
+    if (source == SOURCE_IMAGE) begin
+      return image_words[index % IMAGE_WORDS];
     end
     return stateless_words[index % STATELESS_WORDS];
   endfunction
@@ -1116,7 +1143,7 @@ module hfe_tb;
     note($sformatf("stream %s done: %0d outputs compared", name, compared - start));
   endtask
 
-  // run the directed streams and the weak signal
+  // run the directed streams, the weak signal and the tap freezes
   task automatic run_directed();
     logic [31:0] value;
     power_on(256);
@@ -1129,6 +1156,11 @@ module hfe_tb;
     follow_stream(500, value);
     report_lock(value);
     expect_no_fault();
+
+    // freeze the taps from a fresh power-on
+    reset_all_domains();
+    power_on(256);
+    check_freeze();
   endtask
 
   // run the table accesses
@@ -2186,6 +2218,325 @@ module hfe_tb;
     check_cancel_taps();
   endtask
 
+  // step a 32-bit xorshift sequence
+  function automatic int unsigned next_random(input int unsigned value);
+    value ^= value << 13;
+    value ^= value >> 17;
+    value ^= value << 5;
+    return value;
+  endfunction
+
+  // quantize an IF value to an ADC code
+  function automatic logic [7:0] adc_code(input real value);
+    int code;
+    code = $rtoi($floor(IMAGE_AMPLITUDE * value + 0.5));
+    if (code > 127) code = 127;
+    if (code < -128) code = -128;
+    return 8'(code);
+  endfunction
+
+  // The IF is a quarter of the sample rate, so the four samples of a word carry Re, -Im, -Re and Im
+  // of the envelope.
+  task automatic make_image_words();
+    int unsigned state;
+    real symbol_re [2];
+    real symbol_im [2];
+    real envelope_re;
+    real envelope_im;
+    logic [31:0] half [2];
+    state = IMAGE_SEED;
+    for (int word = 0; word < IMAGE_WORDS; word++) begin
+      // draw a QPSK symbol for each polarization
+      if (word % SYMBOL_WORDS == 0) begin
+        for (int pol = 0; pol < 2; pol++) begin
+          state = next_random(state);
+          symbol_re[pol] = state[7] ? HALF_ROOT : -HALF_ROOT;
+          symbol_im[pol] = state[19] ? HALF_ROOT : -HALF_ROOT;
+        end
+      end
+
+      // add the conjugate image to X only
+      for (int pol = 0; pol < 2; pol++) begin
+        envelope_re = symbol_re[pol];
+        envelope_im = symbol_im[pol];
+        if (pol == 0) begin
+          envelope_re += IMAGE_RE * symbol_re[0] + IMAGE_IM * symbol_im[0];
+          envelope_im += IMAGE_IM * symbol_re[0] - IMAGE_RE * symbol_im[0];
+        end
+        half[pol] = {adc_code(envelope_im), adc_code(-envelope_re), adc_code(-envelope_im), adc_code(envelope_re)};
+      end
+      image_words[word] = {half[1], half[0]};
+    end
+  endtask
+
+  // bb_valid is the canceller's output flag itself, so the update cycles are the odd core cycles
+  // counted from the one in which bb_valid rises. clk_cfg is high mid-cycle exactly in the core
+  // cycles that begin at a clk_cfg edge.
+  always @(negedge clk_core) begin
+    if (bb_valid === 1'b1 && !bb_valid_seen) begin
+      bb_valid_rises++;
+      rise_on_cfg_edge = clk_cfg;
+    end
+    if (bb_valid_seen && bb_valid !== 1'b1) bb_valid_falls++;
+    bb_valid_seen = bb_valid === 1'b1;
+  end
+
+  // name the parity of the update cycles
+  function automatic string parity_text(input bit updates_on_edge);
+    return updates_on_edge ? "updates on clk_cfg edges" : "updates between clk_cfg edges";
+  endfunction
+
+  // print a tap as its two parts
+  function automatic string tap_text(input logic [31:0] value);
+    return $sformatf("(%0d, %0d)", $signed(value[31:16]), $signed(value[15:0]));
+  endfunction
+
+  // read tap 0 of both cancellers
+  task automatic read_taps(output logic [31:0] tap_x, output logic [31:0] tap_y);
+    read_register(ADDR_CANCEL_TAP_X, tap_x);
+    read_register(ADDR_CANCEL_TAP_Y, tap_y);
+  endtask
+
+  // At STEP 24 an update subtracts e_k >> 24, which is 0 or -1 because e_k has 21 bits, so an
+  // accumulator rises by 0 or 1 per update. Fewer than 4,096 updates fit between two reads here, so
+  // bits 27:12 rise by 0 or 1 and never fall, whether or not a freeze falls between the reads.
+  task automatic expect_step_rise(input string label, input logic [11:0] addr, input logic [31:0] earlier,
+                                  input logic [31:0] later);
+    int rise_re;
+    int rise_im;
+    rise_re = int'($signed(later[31:16])) - int'($signed(earlier[31:16]));
+    rise_im = int'($signed(later[15:0])) - int'($signed(earlier[15:0]));
+    if (rise_re < 0 || rise_re > 1 || rise_im < 0 || rise_im > 1) begin
+      fail($sformatf("%s: %s moved from %s to %s, each part may only rise by 0 or 1", label, tap_name(addr),
+                     tap_text(earlier), tap_text(later)));
+    end
+  endtask
+
+  // restart the FIFO with RUN at 1, wait for bb_valid to fall and rise once, and give the parity
+  task automatic pulse_adc_reset(input int hold, output bit updates_on_edge);
+    int rises;
+    int falls;
+    int start;
+    rises = bb_valid_rises;
+    falls = bb_valid_falls;
+    @(negedge clk_adc);
+    rst_adc_n = 1'b0;
+    repeat (hold) @(posedge clk_adc);
+    @(negedge clk_adc);
+    rst_adc_n = 1'b1;
+    start = core_cycle;
+    while (bb_valid_rises == rises) begin
+      @(negedge clk_core);
+      if (core_cycle - start > 400) begin
+        fail($sformatf("bb_valid did not return after an ADC reset of %0d cycles", hold));
+      end
+    end
+    if (bb_valid_falls != falls + 1 || bb_valid_rises != rises + 1) begin
+      fail($sformatf("bb_valid fell %0d and rose %0d times over an ADC reset, expected once each",
+                     bb_valid_falls - falls, bb_valid_rises - rises));
+    end
+    updates_on_edge = !rise_on_cfg_edge;
+  endtask
+
+  // check that bb_valid has stayed high since the FIFO restart, so the parity still holds
+  task automatic expect_unbroken(input string label, input int rises, input int falls);
+    if (bb_valid_rises != rises || bb_valid_falls != falls || bb_valid !== 1'b1) begin
+      fail($sformatf("%s: bb_valid fell %0d times after the FIFO restart", label, bb_valid_falls - falls));
+    end
+  endtask
+
+  // let tap 0 adapt at STEP 24 until both taps have moved
+  task automatic wait_adapted();
+    logic [31:0] first_x;
+    logic [31:0] first_y;
+    logic [31:0] last_x;
+    logic [31:0] last_y;
+    logic [31:0] tap_x;
+    logic [31:0] tap_y;
+    int start;
+    read_taps(first_x, first_y);
+    last_x = first_x;
+    last_y = first_y;
+    start = core_cycle;
+    while (last_x === first_x || last_y === first_y) begin
+      if (core_cycle - start > ADAPT_LIMIT) begin
+        fail($sformatf("tap 0 did not move in %0d cycles at STEP 24: X %s, Y %s", ADAPT_LIMIT, tap_text(last_x),
+                       tap_text(last_y)));
+      end
+      core_cycles(ADAPT_POLL);
+      read_taps(tap_x, tap_y);
+      expect_step_rise("adapting", ADDR_CANCEL_TAP_X, last_x, tap_x);
+      expect_step_rise("adapting", ADDR_CANCEL_TAP_Y, last_y, tap_y);
+      if (tap_x !== last_x || tap_y !== last_y) begin
+        note($sformatf("adapting at STEP 24: X %s, Y %s", tap_text(tap_x), tap_text(tap_y)));
+      end
+      last_x = tap_x;
+      last_y = tap_y;
+    end
+    note($sformatf("tap 0 moved in %0d cycles at STEP 24: X %s to %s, Y %s to %s", core_cycle - start,
+                   tap_text(first_x), tap_text(last_x), tap_text(first_y), tap_text(last_y)));
+  endtask
+
+  // freeze the taps with a CANCEL_STEP write
+  task automatic freeze_by_write(input int round, output bit updates_on_edge);
+    logic [31:0] before_x;
+    logic [31:0] before_y;
+    logic [31:0] after_x;
+    logic [31:0] after_y;
+    logic [31:0] held_x;
+    logic [31:0] held_y;
+    int hold;
+    int rises;
+    int falls;
+    string label;
+    hold = 8 + round % 13;
+    label = $sformatf("STEP write %0d", round);
+    pulse_adc_reset(hold, updates_on_edge);
+    rises = bb_valid_rises;
+    falls = bb_valid_falls;
+    core_cycles(30 + (round * 13) % 31);
+
+    // read, write CANCEL_STEP 0 and read again
+    read_taps(before_x, before_y);
+    write_register(ADDR_CANCEL_STEP, 32'h0);
+    core_cycles(10);
+    read_taps(after_x, after_y);
+    expect_unbroken(label, rises, falls);
+    expect_step_rise(label, ADDR_CANCEL_TAP_X, before_x, after_x);
+    expect_step_rise(label, ADDR_CANCEL_TAP_Y, before_y, after_y);
+
+    // hold exactly while STEP is 0
+    core_cycles(FROZEN_WAIT);
+    read_taps(held_x, held_y);
+    if (held_x !== after_x || held_y !== after_y) begin
+      fail($sformatf("%s: taps at STEP 0 moved from X %s Y %s to X %s Y %s", label, tap_text(after_x),
+                     tap_text(after_y), tap_text(held_x), tap_text(held_y)));
+    end
+    note($sformatf("%s, ADC reset %0d cycles, %s: X %s to %s, Y %s to %s", label, hold,
+                   parity_text(updates_on_edge), tap_text(before_x), tap_text(after_x), tap_text(before_y),
+                   tap_text(after_y)));
+    write_register(ADDR_CANCEL_STEP, FREEZE_STEP);
+  endtask
+
+  // freeze the taps with a cfg reset, which drops STEP and RUN in the same core cycle
+  task automatic freeze_by_cfg_reset(input int round, output bit updates_on_edge);
+    logic [31:0] before_x;
+    logic [31:0] before_y;
+    logic [31:0] after_x;
+    logic [31:0] after_y;
+    int hold;
+    int reset_cycles;
+    int rises;
+    int falls;
+    string label;
+    hold = 20 - round % 13;
+    reset_cycles = 8 + (round * 5) % 13;
+    label = $sformatf("cfg reset %0d", round);
+    pulse_adc_reset(hold, updates_on_edge);
+    rises = bb_valid_rises;
+    falls = bb_valid_falls;
+    core_cycles(30 + (round * 17) % 31);
+
+    // read, pulse rst_cfg_n and read again
+    read_taps(before_x, before_y);
+    @(negedge clk_cfg);
+    expect_unbroken(label, rises, falls);
+    rst_cfg_n = 1'b0;
+    cfg_cycles(reset_cycles);
+    check_mode = CHECK_IDLE;
+    @(negedge clk_cfg);
+    rst_cfg_n = 1'b1;
+    @(posedge clk_cfg);
+    read_taps(after_x, after_y);
+    if (bb_valid_falls != falls + 1 || bb_valid_rises != rises) begin
+      fail($sformatf("%s: bb_valid fell %0d and rose %0d times over the reset, expected one fall", label,
+                     bb_valid_falls - falls, bb_valid_rises - rises));
+    end
+    expect_step_rise(label, ADDR_CANCEL_TAP_X, before_x, after_x);
+    expect_step_rise(label, ADDR_CANCEL_TAP_Y, before_y, after_y);
+    expect_register(ADDR_CONTROL, 32'h0);
+    expect_register(ADDR_CANCEL_STEP, 32'h0);
+    note($sformatf("%s, ADC reset %0d cycles, cfg reset %0d cycles, %s: X %s to %s, Y %s to %s", label, hold,
+                   reset_cycles, parity_text(updates_on_edge), tap_text(before_x), tap_text(after_x),
+                   tap_text(before_y), tap_text(after_y)));
+
+    // restore the configuration, RUN last
+    write_register(ADDR_NCO_FREQ, STATELESS_FREQ);
+    write_register(ADDR_LOOP_GAIN, LOOP_GAIN_RESET);
+    write_register(ADDR_CANCEL_STEP, FREEZE_STEP);
+    check_mode = CHECK_IGNORE;
+    write_register(ADDR_CONTROL, RUN);
+  endtask
+
+  // check that the rounds put the update cycles on both parities
+  task automatic report_parities(input string name, input int on_edge);
+    note($sformatf("%s: %0d rounds with the updates on clk_cfg edges, %0d between them", name, on_edge,
+                   FREEZE_ROUNDS - on_edge));
+    if (on_edge == 0 || on_edge == FREEZE_ROUNDS) begin
+      fail($sformatf("%s did not put the update cycles on both parities of clk_cfg", name));
+    end
+  endtask
+
+  // return every domain to its power-up reset
+  task automatic reset_all_domains();
+    check_mode = CHECK_IGNORE;
+    @(negedge clk_cfg);
+    rst_adc_n = 1'b0;
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    cfg_cycles(8);
+    note("all domains in reset");
+  endtask
+
+  // Run the tap freezes by CANCEL_STEP writes and by cfg resets. Call it straight after power_on,
+  // because it starts the ADC.
+  task automatic check_freeze();
+    int on_edge;
+    bit updates_on_edge;
+    int start;
+    make_image_words();
+
+    // start QPSK with an image in X, the loop off and STEP 24
+    write_register(ADDR_NCO_FREQ, STATELESS_FREQ);
+    write_register(ADDR_LOOP_GAIN, LOOP_GAIN_RESET);
+    write_register(ADDR_CANCEL_STEP, FREEZE_STEP);
+    check_mode = CHECK_IGNORE;
+    write_register(ADDR_CONTROL, RUN);
+    source = SOURCE_IMAGE;
+    @(negedge clk_adc);
+    rst_adc_n = 1'b1;
+    note("ADC out of reset, QPSK with an image in X");
+    start = core_cycle;
+    while (bb_valid !== 1'b1) begin
+      @(negedge clk_core);
+      if (core_cycle - start > 2000) fail("bb_valid did not rise after the ADC reset");
+    end
+    wait_adapted();
+
+    // freeze by CANCEL_STEP writes
+    on_edge = 0;
+    for (int round = 0; round < FREEZE_ROUNDS; round++) begin
+      freeze_by_write(round, updates_on_edge);
+      on_edge += updates_on_edge;
+    end
+    report_parities("STEP writes", on_edge);
+
+    // freeze by cfg resets
+    on_edge = 0;
+    for (int round = 0; round < FREEZE_ROUNDS; round++) begin
+      freeze_by_cfg_reset(round, updates_on_edge);
+      on_edge += updates_on_edge;
+    end
+    report_parities("cfg resets", on_edge);
+    expect_no_fault();
+  endtask
+
+  // run the tap freezes alone
+  task automatic run_freeze();
+    power_on(256);
+    check_freeze();
+  endtask
+
   // stop a run that hangs
   initial begin
     wait (period_ns > 0.0);
@@ -2251,6 +2602,7 @@ module hfe_tb;
       "reset_cfg": run_reset_cfg();
       "cancel_taps": run_cancel_taps();
       "directed": run_directed();
+      "freeze": run_freeze();
       default: fail($sformatf("unknown test %s", test));
     endcase
 
