@@ -292,7 +292,7 @@ Release 1.2 adds CANCEL_TAP_X and CANCEL_TAP_Y (see the interface chapter). The 
    * - First clk_cfg cycle after it
      - A read issued at the first clk_cfg edge after the reset ends is answered OKAY with 0, once for each register, and both still read 0 two hundred core cycles later with CANCEL_STEP 0.
    * - Freeze by a CANCEL_STEP write
-     - At the end of the run, after a reset of every domain, QPSK at +3 dB with an image of 0.3 + 0.2j in X, the loop off and CANCEL_STEP 24. Sixteen rounds each restart the FIFO with an rst_adc_n pulse of 8 to 20 cycles, read both taps 30 to 60 core cycles after bb_valid returns, write CANCEL_STEP 0, and read again 10 and 74 core cycles later. At STEP 24 an update moves each part of tap 0 by 0 or +1, so each part may rise by at most 1 between the first two reads, and the last two must be equal. The bench names each round's update parity against clk_cfg from the core cycle in which bb_valid rises, and fails unless both parities occur (9 rounds and 7 in the sign-off run's seedless order).
+     - At the end of the run, after a reset of every domain, QPSK at +3 dB with an image of 0.3 + 0.2j in X, the loop off and CANCEL_STEP 24. Sixteen rounds each restart the FIFO with an rst_adc_n pulse of 8 to 20 cycles, read both taps 30 to 60 core cycles after bb_valid returns, write CANCEL_STEP 0, and read again 10 and 74 core cycles later. At STEP 24 an update moves each part of tap 0 by 0 or +1, so each part may rise by at most 1 between the first two reads, and the last two must be equal. The bench names each round's update parity against clk_cfg from the core cycle in which bb_valid rises, and fails unless both parities occur (9 and 7 rounds of the 16).
    * - Freeze by rst_cfg_n
      - The same rounds with an rst_cfg_n pulse of 8 to 20 cycles in place of the write, so that STEP and RUN fall in one core cycle. CONTROL and CANCEL_STEP must read 0 afterwards, and the taps must hold as above. Both parities must occur.
 
