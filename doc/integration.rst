@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``hfe`` reaches the modem top as a hard macro with a die of 219.456 x 137.430 um (release 1.1, run 026), its signal pins on M4 and M5 and its supply pins on M9. You place it, bring it its clocks, resets and supplies, route over it only in its M7 bands, and time it with its Liberty models. The ports and registers are described in the interface document, and the SDC of both modes with every exception in the Timing constraints chapter. The figures come from run 026, the closing run of release 1.1, unless a table names another run. Release 1.1 has the ports, function and latency of release 1.0 on a smaller outline, so a top built for 1.0 (commit 9e9d2d9, die 243.648 x 152.550 um) must place the block, its pins, bands and feed points again.
+``hfe`` reaches the modem top as a hard macro with a die of 219.456 x 137.430 um (release 1.2, run 030), its signal pins on M4 and M5 and its supply pins on M9. You place it, bring it its clocks, resets and supplies, route over it only in its M7 bands, and time it with its Liberty models. The ports and registers are described in the interface document, and the SDC of both modes with every exception in the Timing constraints chapter. The figures come from run 026, the closing run of release 1.1, unless a table names another run. Release 1.1 has the ports, function and latency of release 1.0 on a smaller outline, so a top built for 1.0 (commit 9e9d2d9, die 243.648 x 152.550 um) must place the block, its pins, bands and feed points again.
 
 Clocks
 ------
@@ -27,7 +27,7 @@ In functional operation scan_mode and scan_en must be held at 0, and clk_scan is
      - 100 MHz
      - the tester's clock, used in scan shift only
 
-The block times paths between clk_cfg and clk_core as synchronous, without an exception, and about 150 half-rate bits cross between the two trees. Inside the block the two trees are balanced, their mean register arrivals 17.9 ps apart at SS. An offset between the rising edges at the two pins adds directly to that skew.
+The block times paths between clk_cfg and clk_core as synchronous, without an exception, and about 150 half-rate bits cross between the two trees. Inside the block the two trees are balanced, their mean register arrivals 27.2 ps apart at SS, 22.7 ps at TT and 18.7 ps at FF, clk_cfg the later (run 030). An offset between the rising edges at the two pins adds directly to that skew.
 
 The ADC bus is source synchronous. Its budget counts from the clk_adc pin, so clk_adc must reach its pin with the delay of the data at theirs, inside the window that the port budgets give. Do not balance clk_adc to the top's tree. It has no fixed phase to any other clock, and the block crosses it into clk_core only through its FIFO.
 
@@ -41,17 +41,17 @@ The budgets of the baseband and AXI ports count from the mean clock arrival at t
      - Skew at SS (ps)
      - Run
    * - clk_core
-     - 262.1, greatest 280.0 (estimate)
-     - 45.5 (estimate)
-     - 026
+     - 265.0, greatest 286.9 (estimate)
+     - 43.9 (estimate)
+     - 030
    * - clk_adc
-     - 192.1
-     - 9.7
-     - 026
+     - 188.6
+     - 11.6
+     - 030
    * - clk_cfg
-     - 280.0, within 17.9 of clk_core
-     - 13.8
-     - 026
+     - 292.2, within 27.2 of clk_core
+     - 10.7
+     - 030
 
 These arrivals were measured from the port with the SDC's BUFx4 driving cell on it and midway between the early and late derates, as the port budgets count. The models are written without the driving cell, so their clock tree arcs are smaller by that driver's delay.
 
@@ -128,7 +128,7 @@ The ADC data must not change earlier than 60 ps after the clk_adc edge at the pi
 Placement and routing
 ---------------------
 
-The signal pins are on M4 on the west and east edges and on M5 on the north and south edges. The ADC pins are on the west edge, the baseband pins on the east, the host and scan pins on the north, and the clocks and resets in the middle of the south edge. The LEF abstract gives each pin. The stretch of each group in the routed block is given below, in um from the die's south-west corner, with the pin centres on the die edge (run 026).
+The signal pins are on M4 on the west and east edges and on M5 on the north and south edges. The ADC pins are on the west edge, the baseband pins on the east, the host and scan pins on the north, and the clocks and resets in the middle of the south edge. The LEF abstract gives each pin. The stretch of each group in the routed block is given below, in um from the die's south-west corner, with the pin centres on the die edge (run 030). The flow places the pins inside their edges after global placement, so the stretches of release 1.2 differ from 1.1's.
 
 .. list-table::
    :header-rows: 1
@@ -141,25 +141,25 @@ The signal pins are on M4 on the west and east edges and on M5 on the north and 
      - y = 68.748 to 73.644
    * - adc_y_data[31:0]
      - west, M4
-     - y = 45.324 to 60.108
+     - y = 45.324 to 64.524
    * - bb_x_data[39:0]
      - east, M4
-     - y = 96.972 to 135.180
+     - y = 83.916 to 135.180
    * - bb_valid
      - east, M4
      - y = 70.668
    * - bb_y_data[39:0]
      - east, M4
-     - y = 2.220 to 56.076
-   * - s_axi_* (98 pins)
+     - y = 2.220 to 60.108
+   * - s_axi_* (106 pins)
      - north, M5
      - x = 98.796 to 108.876
    * - scan_in[7:0], scan_out[7:0]
      - north, M5
-     - x = 23.916 to 87.756
+     - x = 29.964 to 87.756
    * - scan_mode, scan_en
      - north, M5
-     - x = 76.140 and 86.796
+     - x = 54.924 and 86.796
    * - clk_core, clk_scan, clk_cfg, clk_adc
      - south, M5
      - x = 98.892, 98.988, 99.276 and 99.372
@@ -189,7 +189,7 @@ One third of the M7 tracks over the block is reserved for the top's buses. Count
    * - Bands in the die
      - 72
    * - M7 obstructions of the abstract
-     - 57, none in a band (run 026)
+     - 75, none in a band (run 030)
 
 Inside the block a band is a routing obstruction on M7 only, and no wire, power shape or via of the block enters it. The block uses the tracks next to a band at the layer's minimum spacing, so your wires must stay on the reserved tracks. The abstract obstructs M7 only where the block uses it and leaves the bands open.
 
@@ -209,14 +209,14 @@ The limit of 3% static drop per rail is the block's share of the supply budget. 
      - Value
      - Run
    * - Static drop, VDD
-     - 1.06% (7.4 mV), 35% of the block's share (estimate)
-     - 026
+     - 1.54% (10.8 mV), 51% of the block's share (estimate)
+     - 030
    * - Static drop, VSS
-     - 1.34% (9.4 mV), 45% of the block's share (estimate)
-     - 026
+     - 1.33% (9.3 mV), 44% of the block's share (estimate)
+     - 030
    * - Power, workload at TT
-     - 69.7 mW (estimate)
-     - 026
+     - 69.9 mW (estimate)
+     - 030
 
 Hand-off views
 --------------
@@ -265,7 +265,7 @@ Sign-off of the top takes one Liberty a corner for a hardened block, so you name
    gds = "views/hfe/hfe.gds"
    lib = { SS = "views/hfe/hfe_func_SS.lib", TT = "views/hfe/hfe_func_TT.lib", FF = "views/hfe/hfe_func_FF.lib" }
 
-The shift models serve your own timing of scan shift. The top's levels check also needs the block's own sign-off run to pass, which run 026 did. For a flat run of your own, read ``hfe.v`` and ``hfe.spef`` with ``read_spef -path`` and the instance name. The exceptions of ``hfe_func.sdc`` name the block's registers from its own top, so they must be given the instance's path in front.
+The shift models serve your own timing of scan shift. The top's levels check also needs the block's own sign-off run to pass, which run 030 did for release 1.2. For a flat run of your own, read ``hfe.v`` and ``hfe.spef`` with ``read_spef -path`` and the instance name. The exceptions of ``hfe_func.sdc`` name the block's registers from its own top, so they must be given the instance's path in front.
 
 Checking the models
 ~~~~~~~~~~~~~~~~~~~
@@ -313,7 +313,7 @@ Release 1.2
 
 Release 1.2 is release 1.1 with two read-only registers, CANCEL_TAP_X at 0x040 and CANCEL_TAP_Y at 0x044, and with the canceller's tap update gated by the STEP of the shift cycle. It is laid out anew from its RTL. The interface chapter specifies the registers. For the top and its firmware:
 
-- The ports, the outline, the pins and their order and the M7 bands are those of release 1.1, placed by the same floorplan scripts. The placement, the clock trees and the wiring are new, so the timing models and the abstract of release 1.2 replace 1.1's.
+- The ports, the outline, the pin edges and layers, the macro places and the M7 bands are those of release 1.1. The pins lie at new places along their edges (see Placement and routing), and the placement, the clock trees and the wiring are new, so the abstract and the timing models of release 1.2 replace 1.1's, and a top floorplanned for 1.1 must take the new pin places.
 - Each register gives tap 0 of its canceller, the real part in bits 31:16 and the imaginary part in bits 15:0, the 16-bit tap that the canceller multiplies by. At CANCEL_TAPS of 2 or 3 it still gives tap 0.
 - A read samples the tap at the clk_cfg edge that loads the read data. FREQ_CORR's clk_cfg copy is one clk_cfg cycle, two core edges, older than a tap read in the same cycle. With CANCEL_STEP 0 the taps are frozen, and two reads give a consistent pair.
 - While clk_core logic is in reset, a read of either register ends with SLVERR and data 0, as a TABLE_DATA access does. From the first clk_cfg cycle after the reset, both read 0 until the canceller adapts. A write to either answers OKAY and changes nothing, as a write to ID does.
@@ -332,17 +332,17 @@ scan_mode selects clk_scan at the multiplexer of every clock tree and holds the 
    * - Chains
      - 8, from scan_in[k] to scan_out[k]
    * - Chain length
-     - 838 or 839 flops (run 026)
+     - 838 or 839 flops (run 030)
    * - Lockup latches
-     - 6 DLLx1 (run 026), each where a chain passes from one clock tree to another, clocked by the tree it leaves
+     - 4 DLLx1 (run 030), each where a chain passes from one clock tree to another, clocked by the tree it leaves
    * - Shift clock
      - clk_scan, 100 MHz (10 ns) at most
    * - Shift hold
-     - met: +34.3 ps at SS, +18.7 ps at TT and +10.5 ps at FF (run 026), the worst at FF on the ADC FIFO's overflow toggle into its synchronizer on clk_cfg
+     - met: +28.0 ps at SS, +24.9 ps at TT and +14.6 ps at FF (run 030), the worst at FF into the write data pins of a snapshot bank
 
 Every flop inverts, because SDFH has only a QN output, so a bit leaves its chain inverted once for each flop that it passed. The order of each chain is written to ``reports/.../scan_chains.txt``. Only shift is timed, and shift.sdc holds scan_en at 1, so capture cycles (scan_mode at 1, scan_en at 0) are constrained by neither SDC.
 
-Hold in shift mode missed on the ADC FIFO's crossings into clk_core flops in earlier runs, because in shift clk_scan reached the clk_adc tree about 100 ps before the clk_core tree (run 014). The clock tree stage now delays clk_scan into the clk_adc tree and leaves the functional clk_adc path as it was. The ECO stage repairs the rest in shift mode with every input's hold budget set as sign-off sets it, from the early clk_scan arrival at the register nearest each corner's mean (run 026), so its repair covers the paths from scan_in and the reset ports. Keep the inputs within their shift budget. A shift through every chain of the routed netlist passed in simulation (run 026).
+Hold in shift mode missed on the ADC FIFO's crossings into clk_core flops in earlier runs, because in shift clk_scan reached the clk_adc tree about 100 ps before the clk_core tree (run 014). The clock tree stage now delays clk_scan into the clk_adc tree and leaves the functional clk_adc path as it was. The ECO stage repairs the rest in shift mode with every input's hold budget set as sign-off sets it, from the early clk_scan arrival at the register nearest each corner's mean (run 026), so its repair covers the paths from scan_in and the reset ports. Keep the inputs within their shift budget. A shift through every chain of the routed netlist passed in simulation (run 030).
 
 Estimates
 ---------
@@ -356,8 +356,8 @@ fakeram7_256x32 and fakeram_256x64 have only a typical Liberty view (0.7 V, 25 C
      - Value
      - Run
    * - SRAM clock pins against the mean register arrival
-     - 18.7 to 12.0 ps early at SS, 19.2 to 9.7 ps early at TT, 20.0 to 4.7 ps early at FF
-     - 026
+     - 20.3 to 13.3 ps early at SS, 16.0 to 10.2 ps early at TT, 15.8 to 5.6 ps early at FF
+     - 030
    * - Memory power in the IR analysis
      - 1.2 mW for each table bank, 2.0 mW for each snapshot bank
      - assumed in ``signoff/hfe.limits.toml``

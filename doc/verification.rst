@@ -190,10 +190,10 @@ The results below are from sign-off's bench check on the RTL of this checkout, w
      - 4
    * - ``test=directed,adc_phase=0.29``
      - pass
-     - 9,130
-     - 14
+     - 15,411
+     - 50
 
-The twelve runs take about 17 seconds of RTL simulation together, of which the directed run takes 2 seconds and the snapshot run the most (about 6 seconds).
+The twelve runs take about 15 seconds of RTL simulation together, of which the snapshot run takes the most (4.2 seconds) and the directed run 3.2 seconds (sign-off run of run 030).
 
 .. list-table:: Figures
    :header-rows: 1
@@ -208,9 +208,9 @@ The twelve runs take about 17 seconds of RTL simulation together, of which the d
      - 21 (the model's stage count)
      - ``+test=stepped_if +level=low`` and ``+level=high``
 
-Sign-off's coverage check reaches 99.8% of the RTL's lines (857 of 859) and 99.2% of its branches (251 of 253) over these runs with the 1.1 RTL. The directed run drives the detector output onto its positive bound. The lines not reached are those of its negative bound, and the other branch not reached is the scan select of the clock multiplexer. The mutant check catches 30 of 30 mutants over all modules (the bar is 85%, and 2 more were proved equivalent) and 20 of 20 in control logic. A mutant that holds bit 1 of the AXI write address at 0 is seen only through the unaligned addresses of the axi run, which must answer SLVERR and change no register. Every run also passes on the synthesized netlist from three random starts and from all ones.
+Sign-off's coverage check reaches 100% of the RTL's lines (861 of 861) and 99.6% of its branches (254 of 255) over these runs with the 1.2 RTL (run 030). The branch not reached is the scan select of the clock multiplexer. The mutant check catches 30 of 30 mutants over all modules (the bar is 85%, and 2 more were proved equivalent) and 20 of 20 in control logic. A mutant that holds bit 1 of the AXI write address at 0 is seen only through the unaligned addresses of the axi run, which must answer SLVERR and change no register. Every run also passes on the synthesized netlist from three random starts and from all ones.
 
-Four mutants in the rewritten arithmetic survive the other eleven runs and are caught only by the directed run:
+With the 1.1 RTL, four mutants in the rewritten arithmetic survived the other eleven runs and were caught only by the directed run:
 
 .. list-table::
    :header-rows: 1
@@ -298,7 +298,7 @@ Release 1.2 adds CANCEL_TAP_X and CANCEL_TAP_Y (see the interface chapter). The 
 
 The saturation bound of the taps is not reached: with the loop locked on a tone, the blind update brings the taps to about 0.93 of full scale (see above), and no stimulus at the ports drives them further. The bound is therefore not read through the registers in any run, and this stays a weakness of the 1.2 bench. The canceller's module simulation reaches the bounds by loading taps near sqrt(2), but it does not read the registers.
 
-With the patch applied, the copy's bench passes its 12 runs, line coverage is 100% (861 of 861) and branch coverage 99.6% (254 of 255; the clock multiplexer's test branch is the miss), and 30 of 30 mutants are caught, 20 of 20 in control logic (sign-off run 028 of ``signoff/hfe_eco.toml``). The bench also runs on the ECO's final netlist (gatesim, ``final``), which covers the review case of a missing ``rsp_error`` cone.
+The bench runs these checks on the final netlist of release 1.2 too (sign-off's gatesim, ``final``, from three random starts and from all ones, run 030).
 
 Checks of the routed design
 ---------------------------

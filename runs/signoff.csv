@@ -1,19 +1,19 @@
 name,figure,value
 hfe,bench_loop_latency_cycles,21
 hfe,bench_output_samples_per_cycle,4
-hfe,cell_area_um2,10953.3
+hfe,cell_area_um2,11063.6
 hfe,core_area_um2,28291.7
 hfe,die_area_um2,30159.8
 hfe,excepted_endpoints,162
 hfe,exceptions,24
-hfe,hold_slack_ns,0.010517
+hfe,hold_slack_ns,0.014609
 hfe,max_delays_ns,1.241
 hfe,period_ns,0.941
-hfe,power_mw,69.7223
-hfe,setup_slack_ns,0.016492
-hfe,synth_cells,78427
-hfe,timed_endpoints,28017
-hfe,wire_length_um,350849
+hfe,power_mw,69.8639
+hfe,setup_slack_ns,0.01552
+hfe,synth_cells,79560
+hfe,timed_endpoints,28013
+hfe,wire_length_um,358005
 hfe_eco,bench_loop_latency_cycles,21
 hfe_eco,bench_output_samples_per_cycle,4
 hfe_eco,cell_area_um2,10984.3
