@@ -534,7 +534,7 @@ The outline of release 1.1 was derived from the first synthesis of the 1.1 RTL a
 RTL freeze
 ----------
 
-The RTL is frozen from the commit that declares it in the README. The release 1.1 RTL was frozen at commit 39a3c0b, once the locked bench and coverage passed on it and its four surviving mutants were listed in the verification chapter. Its coverage over the testbench runs is 99.5% of lines and 98.8% of branches, and CI holds it at 90% of each. A later RTL change needs a reason from a report, a review or a failing test, and its run record names that reason.
+The RTL is frozen from the commit that declares it in the README. The release 1.1 RTL was frozen at commit 39a3c0b, once the locked bench and coverage passed on it and its four surviving mutants were listed in the verification chapter. The release 1.2 RTL is frozen at commit e73d03c. Its coverage over the testbench runs is 100% of lines and 99.6% of branches, its bench catches every mutant of sign-off's mutant check, and CI holds coverage at 90% of each. A later RTL change needs a reason from a report, a review or a failing test, and its run record names that reason.
 
 Release 1.2: canceller taps
 ---------------------------

@@ -6,7 +6,7 @@ sanderling-hfe is the receive front end of a coherent optical modem. It captures
 
 ## Status
 
-Release 1.2 is signed off. It adds two read-only registers, CANCEL_TAP_X (0x040) and CANCEL_TAP_Y (0x044), which give tap 0 of each image canceller, and it gates the canceller's tap update with the STEP held in the shift cycle, so that a CANCEL_STEP write of 0 or a reset of clk_cfg logic freezes the taps in any cycle. It is laid out anew from its RTL, on release 1.1's outline and with 1.1's flow, and its clk_cfg tree is balanced to clk_core within the timing plan's 30 ps at SS, TT and FF. Release 1.1 (commit 47241ec) and release 1.0 (commit 9e9d2d9) were signed off before it and stay as they were (see [Release](#release)).
+Release 1.2, at commit 28f3b47, is the signed-off release. It adds two read-only registers, CANCEL_TAP_X (0x040) and CANCEL_TAP_Y (0x044), which give tap 0 of each image canceller, and it gates the canceller's tap update with the STEP held in the shift cycle, so that a CANCEL_STEP write of 0 or a reset of clk_cfg logic freezes the taps in any cycle. It is laid out anew from its RTL, on release 1.1's outline and with 1.1's flow, and its clk_cfg tree is balanced to clk_core within the timing plan's 30 ps at SS, TT and FF. Release 1.1 (commit 47241ec) and release 1.0 (commit 9e9d2d9) were signed off before it and stay as they were (see [Release](#release)).
 
 Run 030 built every stage from an empty build folder (`make final` at commit 5e552d6, whose flow inputs are those of release 1.2), and `make signoff` at commit 5498ee4 on it ended SIGNOFF PASS with 28 checks and signoff/pending empty. Every project check run beside it on the same database passed: the clock report at SS, TT and FF, TT hold in both modes, hold buffers, Vt mix, utilization, the abstract, scan shift through all 8 chains and the four-state reset check. The six timing models match the flat block within 1% of each period. The run record is runs/030-release-1.2-new-layout.rst.
 
@@ -61,6 +61,14 @@ Release 1.1 rewrites the half-band decimator (canonical signed-digit taps compre
 
 ## Release
 
+Release 1.2 is commit 28f3b47. Its release run, `signoff run signoff/hfe.toml --release --out build/signoff/release`, judged run 030's database (`6_final.odb`, SHA-256 ea7bb03e...) and ended:
+
+    SIGNOFF PASS hfe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its record check passed (17 items) against runs/signoff.csv, which run 030's `make signoff` wrote. What was run for the release: `make final` from an empty build folder and `make signoff` on it (views, the sign-off run with --record and every project check), then the release run, then `make views` at the release commit so that the manifest names it with a clean checkout (`build/views/MANIFEST`: commit 28f3b47, no changes; six models match the flat block within 1% of the period). `make ci`, through `.ci/run` with an empty HOME in a fresh clone, passed at the release commit: 16 passed, 0 failed. What was not run: the DRC deck on the 246 windows that sign-off does not draw, the kit's LVS through the flow's `make lvs` (it fails as installed; sign-off's own LVS check passed), a comparison of the pins with release 1.1's abstract, and a timing run of the block inside a modem top. The commits after 28f3b47 change only the README, the documents and the records.
+
+### Release 1.1
+
 Release 1.1 is commit 47241ec. Its release run, `signoff run signoff/hfe.toml --release --out build/signoff/release`, judged run 026's database (`6_final.odb`, SHA-256 a3bc7d86...) and ended:
 
     SIGNOFF PASS hfe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
@@ -75,11 +83,11 @@ Release 1.0 is commit 9e9d2d9, signed off on run 022 (`make signoff` at commit e
 
 | Exit criterion | State | Evidence |
 |---|---|---|
-| Sign-off passes at every corner in both modes | met: SIGNOFF PASS, 28 checks, slack at SS, TT and FF in func and shift | run 030, `build/signoff/hfe.txt` of `make signoff`; excerpt in runs/030-release-1.2-new-layout.rst |
+| Sign-off passes at every corner in both modes | met: SIGNOFF PASS, 28 checks, slack at SS, TT and FF in func and shift | run 030, `build/signoff/hfe.txt` of `make signoff`; excerpt in runs/030-release-1.2-new-layout.rst; release run at commit 28f3b47 (`build/signoff/release/report.json`) |
 | A TT hold report on the routed design shows no violation | met: func +27.9 ps, shift +24.9 ps, no violation | run 030, `scripts/hold_tt.sh` (`build/own_checks/hold_tt.log`) |
 | Cells added for hold repair under 8% of area | met: 4,453 cells, 454.5 um2, 4.11% of standard-cell area | run 030, `scripts/measure.sh hold_buffers` (`build/own_checks/hold_buffers.log`) |
 | Frequency-loop latency within 22 cycles, lock held under a stepped IF offset | met: 21 cycles, lock held | bench run stepped_if, sign-off's bench check of run 030 |
-| GDS, abstract, timing model and SDC of both modes from the signed-off database | met: written from run 030's database; six models match the flat block within 1% of the period | `make views` (`build/views/MANIFEST`) |
+| GDS, abstract, timing model and SDC of both modes from the signed-off database | met: written from run 030's database; six models match the flat block within 1% of the period | `make views` (`build/views/MANIFEST`, commit 28f3b47, clean checkout) |
 
 ## Rebuilding
 
