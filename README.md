@@ -47,11 +47,11 @@ Figures of the 1.2 column come from run 030 (sign-off run and project checks of 
 
 ## Release 1.2: the canceller tap registers and the freeze
 
-CANCEL_TAP_X and CANCEL_TAP_Y give tap 0 of each canceller, real part in bits 31:16 and imaginary part in bits 15:0, sampled at the clk_cfg edge that loads the read data (interface chapter). No flop is added: the tap flops feed the register file's read multiplexer. The canceller now gates its tap update with the STEP held in cycle t+1, the cycle whose STEP shifts the update, as the specification's Image canceller section states. Before, the update was gated by the STEP of cycle t, so a CANCEL_STEP write of 0 or an rst_cfg_n reset that fell on one parity of the update cycle against clk_cfg applied one unshifted update, which moved tap 0 by up to about 30 LSB. The directed bench run freezes the taps 16 times by CANCEL_STEP writes and 16 times by rst_cfg_n, covering both parities, and fails on the old gating.
+CANCEL_TAP_X and CANCEL_TAP_Y give tap 0 of each canceller, real part in bits 31:16 and imaginary part in bits 15:0, sampled at the clk_cfg edge that loads the read data (interface chapter). No flop is added: the tap flops feed the register file's read multiplexer. The canceller gates its tap update with the STEP held in cycle t+1, the cycle whose STEP shifts the update, as the specification's Image canceller section states. The directed bench run freezes the taps 16 times by CANCEL_STEP writes and 16 times by rst_cfg_n, on both parities of the update cycle against clk_cfg, and fails on release 1.1's gating.
 
-The timing plan balances the clk_cfg tree to the clk_core tree within 30 ps. The clock report now fails above 30 ps at each of SS, TT and FF (it failed only above 80 ps), and the tree stage balances the trees to 7 ps on estimated wires (15 ps before).
+The timing plan balances the clk_cfg tree to the clk_core tree within 30 ps. The clock report fails above 30 ps at each of SS, TT and FF, and the tree stage balances the trees to 7 ps on estimated wires.
 
-Release 1.2 was first attempted as a functional ECO on release 1.1's database, which copied the changed registers' cones in and routed only the changed nets (runs 028 and 029). That ECO was not signed off: the router held the other nets as special wires and did not judge corner spacing against them, which left 493 corner-spacing markers in sign-off's routing check and 209 corner-to-corner DRC errors (run 029). The new layout replaces it. The ECO's scripts and patches stay in the tree (flow/eco_cones.py, flow/eco_design.py, flow/tap_eco.tcl, flow/tap_eco_route.py, flow/tap_eco_final.tcl, eco/ and signoff/hfe_eco.toml), outside make and CI; they run at commit e19a0bf (`make tap_eco` on a 1.1 database), whose README describes them.
+The functional ECO on release 1.1's database that first added the registers (runs 028 and 029) was not signed off, because its router did not judge corner spacing against the held wires, and the new layout replaces it. The ECO's scripts and patches stay in the tree (flow/eco_cones.py, flow/eco_design.py, flow/tap_eco.tcl, flow/tap_eco_route.py, flow/tap_eco_final.tcl, eco/ and signoff/hfe_eco.toml), outside make and CI; they run at commit e19a0bf (`make tap_eco` on a 1.1 database), whose README describes them.
 
 The pins keep their edges and layers, but the flow places them along each edge after global placement, so several groups lie at other places than in release 1.1 (integration notes, "Placement and routing"). A top floorplanned for 1.1 must take release 1.2's abstract.
 
