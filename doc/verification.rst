@@ -107,7 +107,7 @@ Runs
    * - ``+test=reset_core``
      - A core reset in mid-traffic with a TABLE_DATA read in the first clk_cfg cycle after it, a table read caught by a core reset (either served, or SLVERR with TABLE_ADDR unchanged), and core resets after an odd and an even number of table accesses, each followed by a readback around the last address and of entry 0 and by a check that no capture started.
    * - ``+test=reset_cfg +adc_phase=0.64``
-     - A cfg reset in mid-traffic with the AXI port quiet during the reset, a read of NCO_FREQ in the first clk_cfg cycle after it (0), the reset values, bb_valid low until RUN is set again, and cfg resets after an odd and an even number of table accesses with a readback and a finished capture that keeps FULL.
+     - A cfg reset in mid-traffic with the AXI port quiet during the reset, a read of NCO_FREQ in the first clk_cfg cycle after it (0), the reset values, bb_valid low until RUN is set again, and cfg resets after an odd and an even number of table accesses with a readback and a finished capture that keeps FULL. Then a SNAP_DATA_LO read, a TABLE_DATA read and a SNAP_CONTROL start are each caught by rst_cfg_n right after their handshake, while they wait for the core. A core reset follows with the AXI port idle, and no BVALID or RVALID may rise. The registers must then read their reset values, with SNAP_CONTROL 0.
    * - ``+test=directed +adc_phase=0.29``
      - The full-scale and tap-digit streams with every output against the model, then the weak-signal stream with every output and FREQ_CORR against the model and lock at the end.
 
@@ -131,6 +131,10 @@ To run one case by hand, you build the bench with the project's simulation model
    build/bench/hfe_tb +test=fifo_fault +adc_phase=0.55 +period_ns=0.941
 
 Each run prints its progress: the alignments it finds, the restart delay, the stream start, the FREQ_CORR reads, and the counts of compared outputs.
+
+``tests/bench_fault.sh`` checks that the reset_cfg run sees a register file that keeps fetch_wait through rst_cfg_n. It builds the bench as above, but compiles the C++ at ``-O0``, because the bench's initial process becomes one C++ file of about 12 MB. It runs ``+test=reset_cfg +adc_phase=0.64`` on the RTL, which must pass, and then on a copy in ``build/bench_fault/rtl`` without that reset, which must fail in one of the rounds of caught accesses. CI runs it, and ``scripts/reset_xcheck.sh --fault wait`` plants the same fault for the four-state check.
+
+The rounds of caught accesses rely on the access timing of the specification. rst_cfg_n falls right after the handshake, so the register file has launched the access and enters reset before the core answers it. The ports cannot show that an access was caught, so a change that answered a SNAP_DATA_LO read two clk_cfg cycles sooner would let the rounds pass without catching anything. ``tests/bench_fault.sh`` would then fail, because the planted fault would go unseen.
 
 Results
 -------
@@ -186,8 +190,8 @@ The results below are from sign-off's bench check on the RTL of this checkout, w
      - 2
    * - ``test=reset_cfg,adc_phase=0.64``
      - pass
-     - 2,572
-     - 4
+     - 2,704
+     - 5
    * - ``test=directed,adc_phase=0.29``
      - pass
      - 15,411
@@ -331,7 +335,7 @@ Sign-off judges function, timing, layout and the decks. The targets that it does
      - a chain that does not run from its ``scan_in`` to its ``scan_out`` through scan flops, lockup latches and buffers, or any unknown or wrong bit at ``scan_out`` after the flush
    * - ``scripts/reset_xcheck.sh``
      - the four-state reset check of the RTL
-     - a control output unknown after reset
+     - a control output or an access-wait flag of the register file unknown after reset
 
 A clock gate's own clock pin is a node of its tree ahead of its registers, so the clock script counts it but leaves it out of skew and insertion. Arrivals are taken midway between the early and late derates, as the port budgets are.
 

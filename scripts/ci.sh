@@ -35,6 +35,28 @@ expect_failure() {
   return 0
 }
 
+# pass only when the command fails and prints the given failure
+expect_caught() {
+  local pattern=$1
+  shift
+  local log
+  log=$(mktemp)
+  if "$@" > "$log" 2>&1; then
+    cat "$log"
+    echo "expected a failure"
+    rm -f "$log"
+    return 1
+  fi
+  cat "$log"
+  if ! grep -q -- "$pattern" "$log"; then
+    echo "expected the failure '$pattern'"
+    rm -f "$log"
+    return 1
+  fi
+  rm -f "$log"
+  return 0
+}
+
 # check the sign-off verdict of a partial run
 signoff_partial() {
   local folder=$1
@@ -50,9 +72,13 @@ signoff_partial() {
 # function checks on the RTL
 step function signoff_partial "$out/function" --only lock,design,bench,coverage,mutants
 
-# four-state reset check, and its failure with the clock gates' reset terms removed
+# four-state reset check, and its failures with a reset term removed
 step xcheck bash scripts/reset_xcheck.sh
 step xcheck_fault expect_failure bash scripts/reset_xcheck.sh --fault
+step xcheck_wait_fault expect_caught 'FAIL register file fetch wait is unknown' bash scripts/reset_xcheck.sh --fault wait
+
+# the reset_cfg bench run on the RTL, and its failure with the reset of fetch_wait removed
+step bench_fault bash tests/bench_fault.sh
 
 # rewritten units against release 1.0, and their failure on a planted error
 # The half-band decimator has a finished proof as well as its simulation.

@@ -250,6 +250,7 @@ module hfe_tb;
   logic [1:0] last_rresp = '0;
   logic [31:0] last_rdata = '0;
   bit    cfg_quiet_check = 1'b0;
+  string idle_access = "";
   int    write_handshake_cycle = 0;
   int    response_cycle = 0;
 
@@ -581,6 +582,15 @@ module hfe_tb;
     last_rready = s_axi_rready;
     last_rresp = s_axi_rresp;
     last_rdata = s_axi_rdata;
+  end
+
+  // Sample mid-cycle, so that a response with no access outstanding is named here before the
+  // monitor above sees it at the next edge.
+  always @(negedge clk_cfg) begin
+    if (idle_access != "" && (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0)) begin
+      fail($sformatf("BVALID %b RVALID %b with no access outstanding, after a cfg reset caught a %s",
+                     s_axi_bvalid, s_axi_rvalid, idle_access));
+    end
   end
 
   // drive the AXI port
@@ -1868,6 +1878,79 @@ module hfe_tb;
     wait_compared(100);
   endtask
 
+  // drive one access and return at its handshake, without waiting for the response
+  task automatic send_access(input logic [11:0] addr, input bit write, input logic [31:0] data);
+    int waited;
+    #(DRIVE_NS);
+    if (write) begin
+      s_axi_awaddr = addr;
+      s_axi_wdata = data;
+      s_axi_wstrb = 4'hF;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid = 1'b1;
+    end else begin
+      s_axi_araddr = addr;
+      s_axi_arvalid = 1'b1;
+    end
+    waited = 0;
+    do begin
+      @(posedge clk_cfg);
+      waited++;
+      if (waited > AXI_TIMEOUT) fail($sformatf("access to %h was never accepted", addr));
+    end while (write ? !(s_axi_awready === 1'b1 && s_axi_wready === 1'b1) : s_axi_arready !== 1'b1);
+    #(DRIVE_NS);
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+  endtask
+
+  // catch an access to the core with a cfg reset, then reset the core with the AXI port idle
+  task automatic caught_access_round(input string name, input logic [11:0] addr, input bit write);
+    int release_index;
+
+    // Drop rst_cfg_n right after the handshake. The register file launches the access at the
+    // next clk_cfg edge and enters reset two edges later, ahead of the answer at five cycles.
+    send_access(addr, write, 32'h1);
+    rst_cfg_n = 1'b0;
+    note($sformatf("cfg reset caught a %s waiting for the core", name));
+    cfg_cycles(4);
+    cfg_quiet_check = 1'b1;
+    core_cycles(16);
+    check_mode = CHECK_IDLE;
+    cfg_cycles(4);
+    @(negedge clk_cfg);
+    cfg_quiet_check = 1'b0;
+    rst_cfg_n = 1'b1;
+    idle_access = name;
+    table_accesses = 0;
+    table_lanes = 4'hF;
+    table_address = 0;
+
+    // reset the core with nothing outstanding
+    cfg_cycles(8);
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    core_cycles(16);
+    @(negedge clk_core);
+    release_index = adc_index;
+    rst_core_n = 1'b1;
+    cfg_cycles(8);
+    idle_access = "";
+    note("core reset with the AXI port idle: no response");
+
+    // check the registers
+    expect_reset_values();
+    expect_register(ADDR_SNAP_CONTROL, 32'h0);
+    expect_no_fault();
+
+    // restore the stream
+    write_register(ADDR_NCO_FREQ, STATELESS_FREQ);
+    core_cycles(100);
+    set_run(release_index + FIRST_OUTPUT);
+    wait_aligned(32, 2000);
+    note($sformatf("registers at reset values after the %s, then word %0d onwards matched", name, first_word));
+  endtask
+
   // run the cfg resets
   task automatic run_reset_cfg();
     logic [31:0] value;
@@ -1912,6 +1995,11 @@ module hfe_tb;
     expect_register(ADDR_SNAP_CONTROL, 32'h2);
     table_reset_round(1'b0, 1'b0);
     expect_register(ADDR_SNAP_CONTROL, 32'h2);
+
+    // catch core accesses with cfg resets, the readout while the capture is still full
+    caught_access_round("SNAP_DATA_LO read", ADDR_SNAP_DATA_LO, 1'b0);
+    caught_access_round("TABLE_DATA read", ADDR_TABLE_DATA, 1'b0);
+    caught_access_round("SNAP_CONTROL start", ADDR_SNAP_CONTROL, 1'b1);
     expect_no_fault();
     wait_compared(100);
   endtask
