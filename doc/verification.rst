@@ -197,7 +197,7 @@ The results below are from sign-off's bench check on the RTL of this checkout, w
      - 15,411
      - 50
 
-The twelve runs take about 15 seconds of RTL simulation together, of which the snapshot run takes the most (4.2 seconds) and the directed run 3.2 seconds (sign-off run of run 030).
+The twelve runs take 17.5 seconds of RTL simulation together, of which the directed run takes the most (4.5 seconds) and the snapshot run 4.0 seconds (sign-off run of run 031).
 
 .. list-table:: Figures
    :header-rows: 1
@@ -302,7 +302,7 @@ Release 1.2 adds CANCEL_TAP_X and CANCEL_TAP_Y (see the interface chapter). The 
 
 The saturation bound of the taps is not reached: with the loop locked on a tone, the blind update brings the taps to about 0.93 of full scale (see above), and no stimulus at the ports drives them further. The bound is therefore not read through the registers in any run, and this stays a weakness of the 1.2 bench. The canceller's module simulation reaches the bounds by loading taps near sqrt(2), but it does not read the registers.
 
-The bench runs these checks on the final netlist of release 1.2 too (sign-off's gatesim, ``final``, from three random starts and from all ones, run 030).
+The bench runs these checks on the final netlist of release 1.2 too (sign-off's gatesim, ``final``, from three random starts and from all ones, run 031).
 
 Checks of the routed design
 ---------------------------

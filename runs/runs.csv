@@ -36,3 +36,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 028-release-1.2-tap-eco,2026-12-24,7a1e02b,signoff,15.2,0,2.0,0,195,10981.6,81418,"tap ECO on release 1.1 database: 747 cells added, 382 removed, 0 moved, 2,666 nets rerouted; SIGNOFF FAIL hfe_eco on routing and DRC corner spacing, one slew and nets_rerouted"
 029-release-1.2-tap-eco-retry,2026-12-24,48357c3,signoff,15.3,0,1.7,0,209,10984.3,81441,"tap ECO, second pass: 770 cells added, 382 removed, 0 moved, 2,769 nets rerouted; new nets limited to 100 um (slew met); two routing attempts with obstructions stopped (memory); SIGNOFF FAIL hfe_eco, routing and DRC corner spacing open (493 markers, 209 errors)"
 030-release-1.2-new-layout,2026-12-25,5498ee4,signoff,15.5,0,14.6,0,0,11063.6,82198,"release 1.2 laid out anew from its RTL (tap registers, update gated by the STEP of the shift cycle), clk_cfg balanced to 7 ps at the tree stage: make final from an empty build folder in 2 h 12 min; SIGNOFF PASS (28 passed); clk_cfg - clk_core 27.2/22.7/18.7 ps at SS/TT/FF"
+031-release-1.2-rebuild-caught-accesses,2026-12-26,790575e,signoff,15.5,0,14.6,0,0,11063.6,82198,"release 1.2 rebuilt from an empty build folder (same 6_final.odb as run 030, SHA-256 ea7bb03e); make signoff with the caught-access rounds of reset_cfg: SIGNOFF PASS (28 passed), gatesim 24 of 24, all 8 project checks"

@@ -10,6 +10,8 @@ Release 1.2, at commit 28f3b47, is the signed-off release. It adds two read-only
 
 Run 030 built every stage from an empty build folder (`make final` at commit 5e552d6, whose flow inputs are those of release 1.2), and `make signoff` at commit 5498ee4 on it ended SIGNOFF PASS with 28 checks and signoff/pending empty. Every project check run beside it on the same database passed: the clock report at SS, TT and FF, TT hold in both modes, hold buffers, Vt mix, utilization, the abstract, scan shift through all 8 chains and the four-state reset check. The six timing models match the flat block within 1% of each period. The run record is runs/030-release-1.2-new-layout.rst.
 
+Run 031 built every stage again from an empty build folder on a new machine and produced the same final database, byte for byte (SHA-256 ea7bb03e...). `make signoff` on it at commit 790575e ended SIGNOFF PASS with 28 checks, and all 8 project checks passed. That commit adds rounds to the bench's reset_cfg run, in which rst_cfg_n catches an access that waits for the core, and then a core reset with the AXI port idle must answer nothing. Sign-off's gate simulation ran them on the final netlist. The RTL did not change. The run record is runs/031-release-1.2-rebuild-caught-accesses.rst.
+
 The RTL of release 1.2 is frozen at commit e73d03c. CANCEL_TAPS is 1: the first synthesis of the 1.1 RTL counts 72,855 logic cells at CANCEL_TAPS = 1 and 94,249 at 2 (run 024), against a plan of about 50,000, so 1 is the value that comes nearest. Coverage is 100% of lines and 99.6% of branches, and CI holds both at 90%.
 
 Figures of the 1.2 column come from run 030 (sign-off run and project checks of `make signoff` at commit 5498ee4, on the database of `make final` at commit 5e552d6); figures of the 1.1 column from run 026 and commit 47241ec; cell counts at first synthesis from `make reports REPORT_STAGE=1_synth` of runs 030 and 024.
@@ -98,6 +100,7 @@ To rebuild release 1.2, run `make signoff` in a checkout of this repository with
 - The clk_cfg tree meets the plan's 30 ps against clk_core by 2.8 ps at SS (27.2 ps). The tree stage balances on estimated wires, to -4.4 ps in run 030, and the routed clk_cfg tree came out 22.8 ps later against clk_core than estimated. At TT and FF the balance has 7.3 and 11.3 ps in hand.
 - The pins of release 1.2 lie at other places along their edges than 1.1's, because the flow places them after global placement. They were not compared with 1.1's abstract, which was not rebuilt on this machine.
 - The bench does not read the taps at their saturation bound, which no stimulus at the ports reaches.
+- The reset_cfg rounds of caught accesses catch an access only because rst_cfg_n falls right after its handshake, before the core answers. The ports cannot show that the access was caught. `tests/bench_fault.sh` in CI fails if the round stops catching a planted fault (the reset of the SNAP_DATA_LO wait flag removed). The same faults in the TABLE_DATA and SNAP_CONTROL wait flags were run by hand only.
 - The DRC deck ran on 62 of the die's 308 windows, as sign-off draws them.
 - The equivalence runs of the image canceller and the frequency detector against their 1.0 modules do not finish: the canceller's four sums and lag-0 correlation, and the detector's `square_i`, `fourth_i` and cross-sum stages stay undecided. Their arithmetic rests on module simulations against 1.0. The decimator's proof holds from any state in which the paired registers agree, such as the state after reset, not from an arbitrary power-up state.
 - SLVT cells are 24.92% of the cells, 0.08 points under the limit of 25%, so a later repair has about 65 SLVT cells to spend (run 030).
