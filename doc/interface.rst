@@ -256,6 +256,8 @@ Meeting requests
      - cannot happen, since the slave serves one access at a time
    * - an access while clk_cfg logic is in reset
      - not accepted: AWREADY, WREADY and ARREADY are low, and BVALID and RVALID are low
+   * - rst_cfg_n while an accepted access waits for its response
+     - the access is dropped, and no BVALID or RVALID follows for it, even after a later reset of clk_core logic. An access that was waiting for the core may or may not have taken effect
    * - an access in the first clk_cfg cycle after rst_cfg_n's reset ends
      - accepted as soon as the ready outputs rise (see Resets), and served with the registers at their reset values
    * - an access while clk_core logic is in reset
