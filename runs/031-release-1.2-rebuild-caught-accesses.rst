@@ -28,6 +28,8 @@ Results
 
 and all 8 project checks passed beside it, with clk_cfg against clk_core at 27.2, 22.7 and 18.7 ps at SS, TT and FF as in run 030. The views' manifest names commit 790575e with a clean checkout.
 
+``.ci/run`` with an empty HOME in a fresh clone of commit 9344b32 passed 18 of 18 checks in 27 min, ``bench_fault`` and ``xcheck_wait_fault`` among them.
+
 .. list-table::
    :header-rows: 1
 

@@ -10,7 +10,7 @@ Release 1.2, at commit 28f3b47, is the signed-off release. It adds two read-only
 
 Run 030 built every stage from an empty build folder (`make final` at commit 5e552d6, whose flow inputs are those of release 1.2), and `make signoff` at commit 5498ee4 on it ended SIGNOFF PASS with 28 checks and signoff/pending empty. Every project check run beside it on the same database passed: the clock report at SS, TT and FF, TT hold in both modes, hold buffers, Vt mix, utilization, the abstract, scan shift through all 8 chains and the four-state reset check. The six timing models match the flat block within 1% of each period. The run record is runs/030-release-1.2-new-layout.rst.
 
-Run 031 built every stage again from an empty build folder on a new machine and produced the same final database, byte for byte (SHA-256 ea7bb03e...). `make signoff` on it at commit 790575e ended SIGNOFF PASS with 28 checks, and all 8 project checks passed. That commit adds rounds to the bench's reset_cfg run, in which rst_cfg_n catches an access that waits for the core, and then a core reset with the AXI port idle must answer nothing. Sign-off's gate simulation ran them on the final netlist. The RTL did not change. The run record is runs/031-release-1.2-rebuild-caught-accesses.rst.
+Run 031 built every stage again from an empty build folder on a new machine and produced the same final database, byte for byte (SHA-256 ea7bb03e...). `make signoff` on it at commit 790575e ended SIGNOFF PASS with 28 checks, and all 8 project checks passed. That commit adds rounds to the bench's reset_cfg run, in which rst_cfg_n catches an access that waits for the core, and then a core reset with the AXI port idle must answer nothing. Sign-off's gate simulation ran them on the final netlist. The RTL did not change. `.ci/run` with an empty HOME in a fresh clone of commit 9344b32 then passed 18 of 18 checks in 27 min. The run record is runs/031-release-1.2-rebuild-caught-accesses.rst.
 
 The RTL of release 1.2 is frozen at commit e73d03c. CANCEL_TAPS is 1: the first synthesis of the 1.1 RTL counts 72,855 logic cells at CANCEL_TAPS = 1 and 94,249 at 2 (run 024), against a plan of about 50,000, so 1 is the value that comes nearest. Coverage is 100% of lines and 99.6% of branches, and CI holds both at 90%.
 
@@ -67,7 +67,7 @@ Release 1.2 is commit 28f3b47. Its release run, `signoff run signoff/hfe.toml --
 
     SIGNOFF PASS hfe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Its record check passed (17 items) against runs/signoff.csv, which run 030's `make signoff` wrote. What was run for the release: `make final` from an empty build folder and `make signoff` on it (views, the sign-off run with --record and every project check), then the release run, then `make views` at the release commit so that the manifest names it with a clean checkout (`build/views/MANIFEST`: commit 28f3b47, no changes; six models match the flat block within 1% of the period). `make ci`, through `.ci/run` with an empty HOME in a fresh clone, passed at the release commit: 16 passed, 0 failed. What was not run: the DRC deck on the 246 windows that sign-off does not draw, the kit's LVS through the flow's `make lvs` (it fails as installed; sign-off's own LVS check passed), a comparison of the pins with release 1.1's abstract, and a timing run of the block inside a modem top. The commits after 28f3b47 change only the README, the documents and the records.
+Its record check passed (17 items) against runs/signoff.csv, which run 030's `make signoff` wrote. What was run for the release: `make final` from an empty build folder and `make signoff` on it (views, the sign-off run with --record and every project check), then the release run, then `make views` at the release commit so that the manifest names it with a clean checkout (`build/views/MANIFEST`: commit 28f3b47, no changes; six models match the flat block within 1% of the period). `make ci`, through `.ci/run` with an empty HOME in a fresh clone, passed at the release commit: 16 passed, 0 failed. What was not run: the DRC deck on the 246 windows that sign-off does not draw, the kit's LVS through the flow's `make lvs` (it fails as installed; sign-off's own LVS check passed), a comparison of the pins with release 1.1's abstract, and a timing run of the block inside a modem top. The commits after 28f3b47 change no RTL, flow script or constraint. Besides the README, the documents and the records, commit 790575e adds bench rounds and CI checks, which run 031 signed off on the same database.
 
 ### Release 1.1
 
